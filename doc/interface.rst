@@ -1,0 +1,630 @@
+Tile interface
+==============
+
+The tile is the compute unit of a 64-tile emulation processor. It runs a
+compiled program one step per core clock cycle. Each of its four clusters holds
+``PROCESSORS`` Boolean processors (16 by default), and each processor evaluates
+one LUT4 in every step, so the tile performs ``4 * PROCESSORS`` LUT4 evaluations
+per cycle while it runs. An emulated design cycle is a sequence of at most 256
+steps.
+
+This document gives everything that is visible at the tile's ports and in its
+registers. It is written so that a testbench can be built from it alone. All
+times are in rising edges of ``clk`` unless stated otherwise.
+
+Ports
+-----
+
+.. list-table:: Tile ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.111 ns.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``rst_axi_n``
+     - in
+     - 1
+     - async
+     - AXI4-Lite reset, active low.
+   * - ``axi_phase``
+     - in
+     - 1
+     - ``clk``
+     - Phase of the chip's AXI clock, see `AXI clock`_.
+   * - ``step_sync``
+     - in
+     - 1
+     - ``clk``
+     - Start of an emulated cycle, see `Sequencer`_.
+   * - ``link_in``
+     - in
+     - 32
+     - ``clk``
+     - Inbound link from the west neighbour.
+   * - ``link_out``
+     - out
+     - 32
+     - ``clk``
+     - Outbound link to the east neighbour, driven from registers.
+   * - ``axi_awvalid``, ``axi_awready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - Write address handshake.
+   * - ``axi_awaddr``
+     - in
+     - 20
+     - ``axi_clk``
+     - Write byte address.
+   * - ``axi_wvalid``, ``axi_wready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - Write data handshake.
+   * - ``axi_wdata``, ``axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_clk``
+     - Write data and byte strobes.
+   * - ``axi_bvalid``, ``axi_bready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - Write response handshake.
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - Write response.
+   * - ``axi_arvalid``, ``axi_arready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - Read address handshake.
+   * - ``axi_araddr``
+     - in
+     - 20
+     - ``axi_clk``
+     - Read byte address.
+   * - ``axi_rvalid``, ``axi_rready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - Read data handshake.
+   * - ``axi_rdata``, ``axi_rresp``
+     - out
+     - 32, 2
+     - ``axi_clk``
+     - Read data and response.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test. Clocks the AXI domain from ``clk``.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan shift enable. Also the test enable of every clock gate.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - ``clk``
+     - Scan chains. In the RTL ``scan_out`` is tied low; the chains are
+       stitched in the layout.
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. AXI4-Lite has no
+``*prot`` signals here, and every access is treated alike.
+
+Clocks
+------
+
+Core clock
+   ``clk`` clocks the sequencer, the network, the clusters and the control
+   registers.
+
+AXI clock
+   ``axi_clk`` is ``clk`` divided by two inside the tile. A divider flop toggles
+   on every rising edge of ``clk``. While the core reset is active (``rst_n``
+   low, and two edges after it rises, see `Resets`_) the divider flop loads
+   ``axi_phase`` instead of toggling, so ``axi_clk`` after a rising edge of
+   ``clk`` equals ``axi_phase`` before it.
+
+   The chip drives ``axi_phase`` as a signal that toggles on every core edge,
+   also during reset, and that is high in the core cycle which ends at a rising
+   edge of the AXI master's clock. The tile's ``axi_clk`` then rises on the same
+   core edges as the master's clock. Once the core reset has ended,
+   ``axi_phase`` is ignored, so a glitch on it can never shorten an AXI cycle.
+   If the chip holds ``axi_phase`` low during reset, ``axi_clk`` stays low
+   until the core reset ends and free-runs from then on.
+
+   Every path between ``clk`` and ``axi_clk`` is synchronous and timed. In
+   ``test_mode`` the AXI domain is clocked directly by ``clk``.
+
+Resets
+------
+
+Both resets are asynchronous inputs. Each is synchronized by two flops in its
+own clock domain and then acts synchronously, because the kit's scan flops
+have no asynchronous reset.
+
+.. list-table:: Reset behaviour
+   :header-rows: 1
+
+   * - Reset
+     - What it resets
+     - What it leaves alone
+   * - ``rst_n``
+     - The sequencer, the control registers (``CONTROL``, ``LAST_STEP``,
+       ``CYCLES``), every pipeline valid bit, the step-path registers (result,
+       result copy, network, lane and link registers, all to 0), the window
+       engines and the AXI clock divider's phase.
+     - The AXI4-Lite slave, the value stacks, the SRAM contents.
+   * - ``rst_axi_n``
+     - The AXI4-Lite slave's handshake and response state.
+     - Everything in the core domain. A running program is not disturbed.
+
+The core logic of the top and of all four clusters leaves reset on the same
+edge. If ``rst_n`` rises so that it is sampled high at edge ``R``, the first
+edge at which the core works normally is ``R + 4``. A ``step_sync`` sampled at
+``R + 4`` or later can start the tile; one sampled earlier is ignored. Since
+``CONTROL.run`` is 0 after reset, software must set it first (see
+`AXI4-Lite access while a reset is active`_).
+
+Value stacks and SRAM contents are not reset. A program must write a stack
+entry before it reads it, and an entry that was never written reads as
+unknown. Pipeline data registers behind a valid bit are not reset either.
+
+Program model
+-------------
+
+A program has up to 256 steps, numbered 0 to ``LAST_STEP``. In every step each
+processor ``p`` of cluster ``c`` executes the 64-bit instruction of that step:
+
+.. list-table:: Instruction word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - LUT4 truth table ``tt``
+   * - 26:16
+     - operand select 0
+   * - 37:27
+     - operand select 1
+   * - 48:38
+     - operand select 2
+   * - 59:49
+     - operand select 3
+   * - 60
+     - stack write enable ``we``
+   * - 63:61
+     - reserved, loaded and read back, no effect
+
+The result is ``tt[{op3, op2, op1, op0}]``. The result register always takes
+the result of an executed step. If ``we`` is set, the result is also written
+to entry ``s mod 64`` of the processor's own value stack, where ``s`` is the
+step number.
+
+Each processor has a value stack of 64 one-bit entries. A read in step ``s``
+returns the value held before the write of step ``s``.
+
+An operand select has a 5-bit source (bits 10:6) and a 6-bit entry (bits 5:0):
+
+.. list-table:: Operand sources
+   :header-rows: 1
+
+   * - Source
+     - Entry
+     - Operand value
+   * - ``q < PROCESSORS``
+     - any
+     - Read port ``k`` of the value stack of processor ``q`` in the same
+       cluster, where ``k`` is the operand position (0 to 3).
+   * - 31
+     - bit 5 = 0
+     - The result register of processor ``entry[4:0]`` of the same cluster,
+       which holds the result of the previous executed step. 0 if
+       ``entry[4:0] >= PROCESSORS``.
+   * - 31
+     - bit 5 = 1
+     - Network lane ``entry[4:0]`` of the cluster. 0 if ``entry[4:0] >= 12``.
+   * - any other
+     - any
+     - 0
+
+Stack read ports
+   Each stack has four read ports, one per operand position. Operand ``k`` of
+   every processor reaches a stack only through that stack's port ``k``. In a
+   step, port ``k`` of stack ``q`` reads the entry whose address is the
+   bitwise OR of the entries of all operands ``k`` (of all processors in the
+   cluster) whose source is ``q``. Every such operand receives that one value.
+   When only one operand names the port, it reads the entry it names. The
+   program compiler must not let two operands on one position name different
+   entries of one stack; if they do, both read the ORed entry.
+
+The "previous executed step" is the last step that executed before this one,
+including across the wrap from ``LAST_STEP`` to step 0 and across idle cycles.
+After reset it is 0.
+
+Network
+-------
+
+The network connects the clusters with each other and with the links. It has
+80 outputs: 12 lanes for each of the four clusters (48) and the 32 bits of
+``link_out``. Each output has its own 8-bit select per step, read from the
+schedule SRAMs. A select code names one of 96 sources:
+
+.. list-table:: Network select codes
+   :header-rows: 1
+
+   * - Code
+     - Source
+   * - ``0ccppppp`` (0 to 127)
+     - Result copy of processor ``ppppp`` of cluster ``cc``; 0 if
+       ``ppppp >= PROCESSORS``.
+   * - 128 to 159
+     - Inbound link register bit ``code - 128``.
+   * - 160 to 255
+     - 0
+
+Step-path registers
+-------------------
+
+Every register on a step's path loads only at the edge on which a step
+executes, and holds otherwise. At the execute edge of step ``t`` (see
+`Timing`_), all of these load together from values held before that edge:
+
+.. list-table:: Step-path registers
+   :header-rows: 1
+
+   * - Register
+     - Loads at the execute edge of step ``t``
+     - Reset
+   * - result ``R[c][p]``
+     - the LUT4 result of step ``t``
+     - 0
+   * - result copy (``result_out`` of the cluster)
+     - the same as ``R[c][p]``
+     - 0
+   * - stack entry ``t mod 64``
+     - the result, if ``we``
+     - not reset
+   * - network register ``N[c][l]``
+     - the source named by lane select ``l`` of cluster ``c`` in schedule row
+       ``t``
+     - 0
+   * - lane register ``L[c][l]``
+     - ``N[c][l]``
+     - 0
+   * - ``link_out[i]``
+     - the source named by outbound select ``i`` in schedule row ``t``
+     - 0
+   * - inbound link register ``I[i]``
+     - the ``link_in[i]`` port
+     - 0
+
+Sources in the network selects are the result copies and the inbound link
+register as held before the edge. A result of step ``s`` is therefore read by
+the network in schedule row ``s + 1``, sits in the lane register after step
+``s + 2`` and is an operand of step ``s + 3`` in the other cluster. On the
+links, ``link_out`` changes only after execute edges. The tile samples
+``link_in`` only at execute edges, so a neighbour tile running in lock step
+passes a value from its step ``t`` to this tile's step ``t + 1`` register.
+Idle cycles change nothing, so an emulated cycle gives the same results
+whether or not there are idle cycles between it and the previous one.
+
+Sequencer
+---------
+
+The sequencer issues one step per cycle while the tile runs. At every rising
+edge of ``clk`` it decides, from values before the edge, what it issues:
+
+1. If the core is in reset: nothing.
+2. Else if ``step_sync`` is 1, ``CONTROL.run`` is 1, and the sequencer is idle
+   or is issuing its last step in the current cycle: step 0.
+3. Else if it is issuing step ``s`` and ``s < LAST_STEP``: step ``s + 1``.
+4. Else nothing (idle).
+
+The step issued at edge ``k`` executes at edge ``k + 5``. An emulated cycle
+started by ``step_sync`` sampled at edge ``k`` therefore executes step ``t`` at
+edge ``k + 5 + t``. With ``step_sync`` given on the edge where ``LAST_STEP``
+is issued, emulated cycles follow each other with no idle cycle.
+
+``step_sync`` while the sequencer issues any step but the last is ignored. The
+chip raises ``step_sync`` once per emulated cycle, on the same edge in every
+tile, so all tiles start every emulated cycle together. Clearing ``run``
+never cuts an emulated cycle short: the cycle in progress runs to
+``LAST_STEP``, and the next ``step_sync`` starts nothing. ``LAST_STEP`` is
+compared with the issued step on every cycle; a write during an emulated cycle
+applies to the steps not yet issued, and a value below the current step ends
+the cycle after the current step.
+
+Timing
+------
+
+.. list-table:: Step pipeline (step issued at edge ``k``)
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded at the edge
+     - Cycle that follows
+   * - ``k``
+     - Sequencer register (top)
+     - F1: the step number travels to the clusters.
+   * - ``k + 1``
+     - Cluster input register
+     - F2: the step number addresses the instruction SRAMs.
+   * - ``k + 2``
+     - SRAM address latch
+     - F3: the SRAMs drive the row.
+   * - ``k + 3``
+     - Instruction register
+     - D: operand selects are decoded and stack port addresses formed.
+   * - ``k + 4``
+     - Decoded selects and port addresses
+     - E: stack read, crossbar, LUT4.
+   * - ``k + 5``
+     - Step-path registers (execute edge)
+     -
+
+The top reads its schedule SRAMs two edges later than the clusters read
+theirs, so that the selects of step ``t`` are registered at edge ``k + 4`` and
+the network and link registers load at the execute edge.
+
+AXI4-Lite slave
+---------------
+
+The slave runs on ``axi_clk``. It serves one access at a time. It accepts a
+write when ``axi_awvalid`` and ``axi_wvalid`` are both high, raising
+``axi_awready`` and ``axi_wready`` together for one cycle. It accepts a read
+with ``axi_arready``. When a complete write and a read are both waiting in the
+same cycle, the write is served first, so the read returns the written value.
+A response is held until the master takes it, and no new access is accepted
+until then.
+
+Byte strobes are honoured for every writable register and for both SRAM
+windows. A write with no strobe set changes nothing and returns OKAY.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - When
+   * - 0
+     - OKAY
+     - The access completed.
+   * - 2
+     - SLVERR
+     - A write to a read-only register; a window access while the tile is not
+       idle, or one that met a fetch; an access that met a core reset. The
+       access changes nothing.
+   * - 3
+     - DECERR
+     - An address that is not in the map below. The access changes nothing,
+       and a read returns 0.
+
+Read data is 0 with every error response.
+
+Address map
+-----------
+
+.. list-table:: Address map (byte addresses, 20 bits)
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - ``0x00000`` to ``0x000FF``
+     - Registers
+   * - ``0x10000 + m * 0x1000 + r * 16 + w * 4``
+     - Schedule SRAM ``m`` (0 to 4), row ``r``, 32-bit word ``w`` (0 to 3)
+   * - ``0x40000 + c * 0x10000 + j * 0x1000 + r * 16 + w * 4``
+     - Instruction SRAM ``j`` (0 to ``ceil(PROCESSORS / 2) - 1``) of cluster
+       ``c``, row ``r``, word ``w``
+
+Word ``w`` of a row holds bits ``32w + 31`` to ``32w``. Byte address bits 1:0
+are ignored. Addresses between the registers and past the last SRAM of each
+kind give DECERR.
+
+Row ``r`` of instruction SRAM ``j`` holds step ``r`` of processor ``2j`` in
+bits 63:0 (words 0 and 1) and of processor ``2j + 1`` in bits 127:64 (words 2
+and 3). With an odd ``PROCESSORS`` the upper half of the last SRAM is loaded
+and read back but not used.
+
+Row ``r`` of schedule SRAM ``m`` holds the selects of step ``r``:
+
+.. list-table:: Schedule rows
+   :header-rows: 1
+
+   * - SRAM
+     - Bits
+     - Selects
+   * - ``m`` = 0 to 3
+     - ``8l + 7`` to ``8l``, ``l`` = 0 to 11
+     - lane ``l`` of cluster ``m``
+   * - ``m`` = 0 to 3
+     - ``96 + 8i + 7`` to ``96 + 8i``, ``i`` = 0 to 3
+     - outbound bit ``4m + i``
+   * - 4
+     - ``8i + 7`` to ``8i``, ``i`` = 0 to 15
+     - outbound bit ``16 + i``
+
+Registers
+---------
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - see fields
+     - [7:0] ``PROCESSORS``; [15:8] clusters (4); [23:16] version (1); [31:24] 0
+   * - ``0x04``
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``run``; other bits read 0
+   * - ``0x08``
+     - ``LAST_STEP``
+     - RW
+     - 255
+     - [7:0] last step of an emulated cycle; other bits read 0
+   * - ``0x0C``
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``issuing``, the sequencer issues a step this cycle; [1] ``busy``,
+       a step is issued or in flight; other bits 0
+   * - ``0x10``
+     - ``CYCLES``
+     - RO
+     - 0
+     - Emulated cycles started since reset, modulo 2^32
+
+Every other offset in the register range gives DECERR. Control registers are
+core-domain flops that only ``rst_n`` resets. A write to ``CONTROL`` or
+``LAST_STEP`` takes effect in the core within four core cycles of
+``axi_awready``. Reads of ``STATUS`` and ``CYCLES`` return a value sampled
+while the access is served.
+
+SRAM windows
+------------
+
+The instruction and schedule SRAMs are single-port, and the fetch owns every
+SRAM's port whenever a step is in its pipeline. The windows are therefore
+served only while the tile is idle: no step issued and none in flight
+(``STATUS.busy`` = 0).
+
+A window write changes one 32-bit word of a 128-bit row: the row is read,
+the bytes enabled by ``axi_wstrb`` are replaced, and the row is written back,
+because the SRAM has no write mask. A window read returns one word.
+
+.. list-table:: Window access outcome
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Tile idle, and no step is issued until the access completes
+     - OKAY; the write lands, or the read returns the word.
+   * - ``STATUS.busy`` = 1 when the access is served
+     - SLVERR, nothing changes, no SRAM is touched.
+   * - A step is issued while the access is in progress (``step_sync`` with
+       ``run`` set)
+     - The fetch takes the SRAM port. If the access still needed the port,
+       it completes with SLVERR and nothing changes; a write is either
+       complete or not done at all. If the access had already finished with
+       the SRAM, it completes with OKAY.
+
+Each cluster reports a displaced access on its ``load_error`` output. The step
+is never delayed by a window access.
+
+AXI4-Lite access while a reset is active
+----------------------------------------
+
+No access is accepted while the AXI slave or the core is in reset:
+``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low, and
+``axi_bvalid`` and ``axi_rvalid`` are low during the AXI reset. An access
+accepted before ``rst_n`` falls, whose response is not yet given, completes
+with SLVERR. A window write in that access may or may not have landed.
+
+After ``rst_axi_n`` alone, the access that was in progress, if any, may or may
+not have taken effect, and its response is never given; the master is
+expected to be reset with the slave. The slave accepts a new access once the
+previous one has finished in the core, at most 16 core cycles after the AXI
+reset ends. ``rst_axi_n`` must be held low for at least three ``axi_clk``
+cycles.
+
+An access presented in the first AXI cycle after a reset ends is accepted as
+soon as both domains are out of reset, and completes normally.
+
+Cluster ports
+-------------
+
+The cluster is a hardened partition placed four times. Its ports are used only
+inside the tile. Every input is registered at the cluster's edge and every
+output comes from a register.
+
+.. list-table:: Cluster ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst``
+     - in
+     - 1
+     - Synchronous reset, active high, from the top's reset synchronizer.
+   * - ``fetch_valid``, ``fetch_step``
+     - in
+     - 1, 8
+     - F1 of the sequencer.
+   * - ``lane_in``
+     - in
+     - 12
+     - Network registers ``N[c][*]``.
+   * - ``result_out``
+     - out
+     - ``PROCESSORS``
+     - Result copy flops.
+   * - ``load_addr``
+     - in
+     - 14
+     - {SRAM[3:0], row[7:0], word[1:0]}.
+   * - ``load_wdata``, ``load_strobe``
+     - in
+     - 32, 4
+     - Window write data and byte strobes.
+   * - ``load_write``, ``load_read``
+     - in
+     - 1
+     - One-cycle request pulses.
+   * - ``load_rdata``
+     - out
+     - 32
+     - Window read data, valid with ``load_done``.
+   * - ``load_done``, ``load_error``
+     - out
+     - 1
+     - One-cycle completion pulse; ``load_error`` with it when a fetch
+       displaced the access.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan enable, and test enable of the clock gates.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Four scan chains; ``scan_out`` tied low in the RTL.
+   * - ``spare_in``, ``spare_out``
+     - in, out
+     - 4
+     - Reserved for engineering changes. ``spare_in`` is unused and
+       ``spare_out`` is 0 in this revision.
+
+The cluster accepts a new request only after ``load_done`` of the previous
+one. A request with an SRAM number at or above ``ceil(PROCESSORS / 2)`` is not
+sent by the top.
