@@ -136,11 +136,14 @@ Core clock
    registers.
 
 AXI clock
-   ``axi_clk`` is ``clk`` divided by two inside the tile. A divider flop toggles
-   on every rising edge of ``clk``. While the core reset is active (``rst_n``
-   low, and two edges after it rises, see `Resets`_) the divider flop loads
-   ``axi_phase`` instead of toggling, so ``axi_clk`` after a rising edge of
-   ``clk`` equals ``axi_phase`` before it.
+   ``axi_clk`` is ``clk`` divided by two inside the tile: a clock gate passes
+   every second pulse of ``clk``, so ``axi_clk`` rises with every second
+   rising edge of ``clk`` and is high for half a core cycle. A divider flop
+   toggles on every rising edge of ``clk`` and ``axi_clk`` rises on the edges
+   at which the flop becomes 1. While the core reset is active (``rst_n`` low,
+   and up to the edge after it is first sampled high, see `Resets`_) the flop
+   loads ``axi_phase`` instead of toggling, so ``axi_clk`` rises at an edge
+   exactly when ``axi_phase`` was 1 before that edge.
 
    The chip drives ``axi_phase`` as a signal that toggles on every core edge,
    also during reset, and that is high in the core cycle which ends at a rising
@@ -380,8 +383,8 @@ Timing
      - Step-path registers (execute edge)
      -
 
-The top reads its schedule SRAMs two edges later than the clusters read
-theirs, so that the selects of step ``t`` are registered at edge ``k + 4`` and
+The top's schedule SRAMs latch their address one edge later than the
+clusters' SRAMs (at ``k + 3``), so that the selects of step ``t`` are registered at edge ``k + 4`` and
 the network and link registers load at the execute edge.
 
 AXI4-Lite slave
@@ -396,7 +399,10 @@ A response is held until the master takes it, and no new access is accepted
 until then.
 
 Byte strobes are honoured for every writable register and for both SRAM
-windows. A write with no strobe set changes nothing and returns OKAY.
+windows. A write with no strobe set to a writable register or a window
+changes nothing, touches no SRAM and returns OKAY, even while the tile is
+busy. A write to a read-only register gives SLVERR and an unmapped address
+DECERR, whatever the strobes.
 
 .. list-table:: Responses
    :header-rows: 1

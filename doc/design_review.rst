@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it. They worked concrete cases through it and
+reported only faults that they could show. A second reading of the plan added
+cases R1 to R4. Each row gives the failing case, its severity, the fix (or the
+reason for none) and the test or run that covers it. Bench runs are named as
+``+test=NAME`` of the tile testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write that clears ``run`` lands at step 250 in one tile and at step 2
+       of the next emulated cycle in its neighbour, so one tile runs an extra
+       emulated cycle against a stopped link.
+     - Serious
+     - Every emulated cycle starts on ``step_sync``, and the sequencer waits
+       for it after the last step. Clearing ``run`` takes effect at the end of
+       the cycle in progress.
+     - Bench ``runstop``
+   * - 2
+     - A result of step 98 sent to step 1 of the next emulated cycle sits in a
+       lane register during the idle gap. Registers that reload every cycle
+       lose it.
+     - Serious
+     - Every step-path register loads only on its step's execute edge and has
+       a stated reset value.
+     - Bench ``wrap`` (with and without idle gaps, compared)
+   * - 3
+     - Six processors that pair entries of two stacks can need one entry on
+       two operand positions in one step.
+     - Serious
+     - None: a port field would add 8 bits to a full 64-bit instruction. The
+       specification states the port-per-position rule and the OR outcome of
+       a conflict.
+     - Bench ``wrap`` (all four ports of one stack in one step, a
+       conflicting pair)
+   * - 4
+     - Holding the pipeline for a mid-cycle stop re-clocks the SRAM with the
+       next address, so a step is lost; the inbound link register loses a
+       value the same way.
+     - Serious
+     - Fetched steps are cancelled and fetched again on resume; no SRAM is
+       frozen; step-path registers follow row 2.
+     - ECO 1 bench (stop at every pipeline phase against an unbroken run);
+       not built yet
+   * - 5
+     - With ``run`` and the last step in the AXI slave, an AXI reset at step
+       120 sets the last step back to its default and the tile runs stale
+       rows.
+     - Serious
+     - Control registers are core-domain flops that only ``rst_n`` resets.
+     - Bench ``axireset``
+   * - 6
+     - ``axi_phase`` used as a clock-gate enable can stop the AXI clock during
+       reset or shorten an AXI cycle after a glitch.
+     - Serious
+     - A free-running divide-by-two whose phase is loaded from ``axi_phase``
+       only during the core reset.
+     - Bench ``phase``
+   * - 7
+     - The clusters leave reset two cycles after the top, so a ``step_sync``
+       right after reset drops step 0 in the clusters only.
+     - Serious
+     - The top and the clusters leave reset on the same edge; the interface
+       states the least gap from ``rst_n`` release to ``step_sync``.
+     - Bench ``corereset``
+   * - 8
+     - A window read accepted just before ``step_sync`` meets the fetch of
+       step 0 on the single SRAM port.
+     - Serious
+     - The fetch owns the port; windows are served only when idle; an access
+       that meets a fetch completes with SLVERR and changes nothing.
+     - Bench ``window``
+   * - 9
+     - Eight SRAMs in a 150 um cluster leave 4 um pin channels, fewer tracks
+       than the read-data nets alone.
+     - Serious
+     - The cluster width follows the SRAM row with 12 to 15 um channels, and
+       utilization is counted over the placeable area.
+     - Cluster floorplan and its global-route congestion map
+   * - 10
+     - A 73 um south band cannot hold an upright 84 um SRAM.
+     - Serious
+     - The band follows from the square outline and holds the SRAMs upright.
+     - Tile floorplan script and the floorplan check
+   * - 11
+     - Over 1,100 SRAM inputs per cluster need 55 ps of hold at every corner;
+       hold repair alone would add thousands of buffers.
+     - Serious
+     - SRAM clock pins take an early tap of the register tree; the cost in
+       cells is counted.
+     - Cluster clock tree and hold at FF; not run yet
+   * - 12
+     - A partial row write corrupts the partner processor's instruction, and
+       the kit's model ORs writes.
+     - Minor
+     - Read-modify-write of each word, and an own SRAM model that
+       overwrites.
+     - Bench ``load``
+   * - 13
+     - An odd ``PROCESSORS`` had no SRAM for its last processor.
+     - Minor
+     - ``ceil(PROCESSORS / 2)`` SRAMs.
+     - Elaboration at 13 in ``make lint``
+   * - 14
+     - ``result_out`` was said to be registered on both sides, but the top's
+       register follows a 96-to-1 select.
+     - Minor
+     - The plan says so and the cluster's output budget includes the select.
+     - Cluster port budgets and flat timing; flat timing not run yet
+   * - 15
+     - At 20 processors ten SRAMs widen the cluster beyond the loop's wire
+       budget.
+     - Minor
+     - Derive the floorplan and loop budget again if ``PROCESSORS`` moves.
+     - Sizing record in the specification
+   * - 16
+     - A serial clock trunk spends the skew budget between south and north
+       clusters.
+     - Minor
+     - One balanced point feeds all four cluster pins; skew split 30 ps
+       between cluster pins and 50 ps inside.
+     - Flat skew and insertion script; not run yet
+   * - 17
+     - M8 straps reach the cluster's M6 straps only where they overlap.
+     - Minor
+     - M8 straps lie over the cluster M6 straps, and the clusters sit on a
+       multiple of the strap pitch.
+     - Tile grid check and IR run; not run yet
+   * - R1
+     - Two linked tiles stopped at one breakpoint resume at different times,
+       because ``run`` is written in one tile before the other; a
+       ``step_sync`` between two ``run`` writes also starts one tile an
+       emulated cycle early.
+     - Serious
+     - Resume only on ``step_sync``; the chip withholds ``step_sync`` while
+       software writes ``run`` in several tiles.
+     - Specification (starting linked tiles); ECO 1 bench, not built yet
+   * - R2
+     - A breakpoint compared in the sequencer cancels the steps behind it and
+       stops short of its step, then matches again on every resume.
+     - Serious
+     - The match travels with its step; the tile stops after that step
+       executes, reports it, and resumes at the next.
+     - Specification (ECO readiness); ECO 1 bench, not built yet
+   * - R3
+     - A fetch that displaces the write-back of a window write cannot be
+       reported by ``load_done`` alone, so the word is silently lost or the
+       access hangs.
+     - Serious
+     - Cluster output ``load_error`` with ``load_done``; the top answers
+       SLVERR.
+     - Bench ``window`` (a start on every cycle of a window write)
+   * - R4
+     - ``axi_phase`` had no stated meaning, and one natural reading inverts
+       the AXI clock against the master's.
+     - Serious
+     - ``axi_phase`` toggles on every core edge and is high in the core cycle
+       that ends at a rising edge of the master's AXI clock.
+     - Bench ``phase``

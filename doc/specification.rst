@@ -1,0 +1,263 @@
+Emulation processor tile
+========================
+
+The tile is the compute unit of a 64-tile emulation processor chip in ASAP7.
+It runs at 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C). A compiled
+program executes one step per core cycle. In every step each of the tile's
+``4 * PROCESSORS`` Boolean processors evaluates one LUT4, takes its operands
+through its cluster's scheduled crossbar and writes its result to its own value
+stack. With ``PROCESSORS`` = 16 the tile performs 64 LUT4 evaluations per
+cycle, and an emulated design cycle takes up to 256 cycles.
+
+What is visible at the ports and registers is specified in the tile interface
+document. This document is the implementation plan: structure, sizes, clocks,
+floorplan and budgets. The design review table records the faults that were
+found in the plan and the test or run that covers each.
+
+Structure
+---------
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module and sign-off name
+     - Contents
+   * - Top
+     - ``tile``
+     - Sequencer, network with five schedule SRAMs, inbound and outbound link
+       registers, AXI4-Lite slave and core access engine, AXI clock divider,
+       reset synchronizers
+   * - Partition
+     - ``cluster``, placed four times as ``u_cluster_0`` (southwest),
+       ``u_cluster_1`` (southeast), ``u_cluster_2`` (northwest) and
+       ``u_cluster_3`` (northeast)
+     - ``PROCESSORS`` processors with value stacks, the operand crossbar,
+       ``ceil(PROCESSORS / 2)`` instruction SRAMs and the window load port
+
+``PROCESSORS`` is set in the package (``rtl/tile_pkg.sv``). The cluster is
+instantiated without a parameter override, so every level takes the package's
+value. The architecture accepts 12 to 20 processors; throughput follows.
+
+Step pipeline
+-------------
+
+The sequencer issues one step number per cycle. The clusters fetch the
+instructions of that step from their SRAMs, decode them one cycle later and
+execute them in the cycle after that. The table in the interface document
+gives the edge of each stage. The top's schedule SRAMs latch their
+address one edge after the clusters' SRAMs, so that the network selects of a step are
+registered on the same edge as the clusters' decoded operand selects.
+
+Every register on a step's path (result, result copy, stack write, network,
+lane and both link registers) loads only on the edge on which its step
+executes. Idle cycles between emulated cycles change nothing, so a transfer
+across the wrap from the last step to step 0 behaves as in an unbroken run.
+
+Latencies:
+
+* A result is usable by every processor of its cluster in the next step,
+  through the forwarding select. The loop from the result flop through the
+  forwarding select and the LUT4 back to the result flop is one cycle and
+  crosses the processor block of the cluster.
+* A result reaches an operand in another cluster three steps later: result
+  copy, network register, lane register. The requirement allows four, so one
+  stage is held in reserve.
+
+Cluster
+-------
+
+Each processor has a value stack of 64 one-bit entries in flops with four read
+ports, a LUT4, a result flop and a result copy flop. The operand crossbar has
+an address half and a data half. In the decode cycle, each stack read port
+address is formed as the OR of the entries named by all operands on that
+port's position that select the stack. In the execute cycle each port's value
+returns to those operands. A crossbar in which any operand reaches any port
+would need a port field in every operand select, for which the 64-bit
+instruction has no room.
+
+Instruction loading uses a 32-bit window. Each write reads the row, replaces
+the strobed bytes of one word and writes the row back, because the SRAM has no
+write mask. The kit's SRAM simulation model ORs each write into the row, so
+the project simulates with its own model that overwrites, as the macro does.
+
+Top
+---
+
+The network selects from 96 sources (64 result copies and 32 inbound link
+register bits) for 80 outputs (12 lanes per cluster and 32 outbound link
+bits). Each select is an 8-bit field, so one step of schedule is 640 bits in
+five 256x128 SRAMs. The 96-to-1 select sits between the clusters'
+``result_out`` and the network registers, so the cluster's output budget
+allows for it.
+
+The AXI4-Lite slave runs on ``axi_clk``. It forwards every access over a
+level request and acknowledge to a core-domain access engine, which holds the
+control registers and serves the SRAM windows. Both sides are clocked from
+``clk`` and the paths between them are timed, so no synchronizer is needed.
+
+Clocks, resets and test
+-----------------------
+
+``axi_clk`` is made by a free-running divide-by-two of ``clk`` whose phase is
+loaded from ``axi_phase`` only while the core reset is active. A kit clock
+gate passes every second ``clk`` pulse, enabled by the divider flop's next
+state, and passes every pulse in ``test_mode``. The generated clock is defined
+on that gate's output. A gate rather than a multiplexer after the flop keeps
+the AXI registers on the same clock edge as the core registers in simulation,
+where a clock taken from a flop output would let them see the core's new
+values.
+
+``rst_n`` and ``rst_axi_n`` are each synchronized by two flops in their own
+domain and act synchronously. The core reset passes through one more register
+in the top and one at each cluster's input; the top's own core logic uses a
+register on the same edge, so the top and all clusters leave reset together,
+four edges after ``rst_n`` is first sampled high.
+
+The design has full scan with four chains at the tile. Each cluster has four
+chains, and tile chain ``k`` runs through the top's segment ``k`` and then
+chain ``k`` of clusters 0 to 3. In ``shift`` mode ``scan_en`` and
+``test_mode`` are 1. Register banks with an enable use the kit's integrated
+clock gate (``ICGx1_ASAP7_75t_R``) behind a wrapper, with its test enable on
+``scan_en``. The kit's scan flop has no asynchronous reset, which is why both
+resets act synchronously.
+
+Floorplan
+---------
+
+The SRAMs stand upright (R0 or MY), because their signal pins lie on M4 along
+one 84 um edge and M4 runs horizontally. Inside a cluster the instruction
+SRAMs stand in a row along the north edge in mirrored pairs, so that each
+pair's pins face a shared pin channel of 12 to 15 um. The processor block lies
+south of the row, next to the ports at the east end of the south edge.
+
+Utilization is standard-cell area over the placeable area, which is the core
+less the macros and the blocked parts of their halos and channels. The
+cluster starts at 46%.
+
+The tile is square, with the clusters in a 2x2 array and plain 12 um channels
+between them. The west clusters are placed as drawn and the east clusters
+mirrored about the vertical axis, so each cluster's ports and clock pin lie at
+the inner end of its south edge next to the vertical channel. The top's logic
+and the five upright schedule SRAMs fill a band along the south edge. The
+inbound link enters on the west edge, the outbound link leaves on the east
+edge, and AXI4-Lite, ``step_sync``, the resets and the scan ports are on the
+south edge. The clock pin is at the southwest corner, at the chip's clock-tree
+tap. Nets of the north clusters reach the band on M7 over the south clusters.
+
+Clusters route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry
+the tile's power mesh. The cluster grid ends in horizontal M6 straps, which
+are its supply pins, with M5 straps across each SRAM's M4 supply pins. The
+tile's horizontal M8 straps lie directly over the cluster M6 straps and join
+them with via stacks through M7, so the clusters are placed on a multiple of
+the strap pitch.
+
+Clock tree
+----------
+
+The core clock enters at the southwest corner. A trunk runs along the band to
+the foot of the vertical channel and up to one balanced point between the four
+cluster clock pins, which it feeds with equal branches. The top's registers
+take taps of matching delay. SRAM clock pins hang on the register tree, at a
+tap that reaches them before their launching registers, so that the SRAMs'
+input hold is met by the clock arrival rather than by hold buffers.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Split
+   * - Insertion delay of ``clk`` from the corner pin
+     - 595 ps
+     - about 330 ps to each cluster clock pin, at most 250 ps inside
+   * - Insertion delay of ``axi_clk``
+     - 714 ps
+     -
+   * - Skew across the tile
+     - 100 ps
+     - at most 30 ps between cluster pins, 50 ps inside a cluster
+
+Power
+-----
+
+The static IR-drop limit of 3% per rail is shared as 1.0% inside the cluster
+and 2.0% from the tile's feed points to the cluster pins and top cells. Each
+SRAM is counted at 4 mW.
+
+Timing budgets
+--------------
+
+At 1.111 ns, 33 ps of setup uncertainty and 5% OCV leave about 1.02 ns for
+the longest register-to-register path. The forwarding loop (clock to output,
+fanout to ``4 * PROCESSORS`` selects, the select, the LUT4 and setup) and the
+stack read (64-to-1 read, crossbar select, LUT4) are each estimated at 0.6 to
+0.7 ns before wire, which leaves room for about 200 um of cluster wire.
+
+The cluster's port budgets follow from the top's paths. Every cluster input
+is registered at the cluster's edge and driven from a top register, and every
+output comes from a register.
+
+.. list-table:: Cluster port budgets (outside delay, of 1.111 ns)
+   :header-rows: 1
+
+   * - Ports
+     - Max
+     - Reason
+   * - Inputs
+     - 0.60 ns
+     - Top register clock to output and up to 450 um of buffered wire across
+       the tile
+   * - ``result_out``
+     - 0.70 ns
+     - Wire to the band and the top's 96-to-1 select before the network
+       register
+   * - Other outputs
+     - 0.60 ns
+     - Wire to the top's access engine register
+
+Minimum outside delays are 0 at both levels. The tile's port budgets are the
+specification's: 445 ps on the links, 555 ps on ``step_sync`` and
+``axi_phase``, and 1,000 ps of the 2,222 ps ``axi_clk`` period on AXI4-Lite.
+
+Each SRAM input needs 50 ps of hold (55 ps with the 10% derate on the SRAM's
+typical-only view) at every corner, on over 1,100 inputs per cluster.
+
+ECO readiness
+-------------
+
+Two functional changes are planned into the base layout and ship as a second
+revision.
+
+Mid-cycle stop
+   A breakpoint register at the top holds a step number. The compare is made
+   on the step issued by the sequencer, and the match travels with its step
+   through the pipeline. When the matching step executes, the tile stops
+   after it: the sequencer stops issuing, the steps already fetched behind it
+   are cancelled in the clusters and the top before they execute, and the
+   stopped step is the matching step. No SRAM is frozen with data in flight.
+   Result flops, the step counter and the step-path registers hold, and stack
+   writes are suppressed, because those registers already load only on
+   executed steps. The tile resumes on the next ``step_sync`` with ``run``
+   set, at the step after the stopped one, so no step is lost or repeated and
+   the breakpoint does not fire again until the program comes round to it.
+   Linked tiles stop on one common breakpoint step and resume on the same
+   ``step_sync``. A window access during a stop completes with SLVERR. The
+   cancel reaches each cluster on a spare input pin.
+
+Sticky stop flag
+   A flag set by the stop, with the stopped step number, readable and
+   clearable through AXI4-Lite.
+
+The new flops join existing clock leaves and scan chains. Room is left next
+to the sequencer, the AXI registers and each cluster's valid and enable logic.
+At most 2% of each level's cells may be added or moved.
+
+Starting linked tiles
+---------------------
+
+``step_sync`` is common to all tiles and ``run`` is a register in each. When
+software sets ``run`` in several linked tiles, the chip must withhold
+``step_sync`` until every tile's write has landed, or one tile starts an
+emulated cycle before the others. Clearing ``run`` stops each tile at the end
+of the emulated cycle in progress, so tiles always stop on the same boundary.
