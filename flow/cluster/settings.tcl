@@ -1,0 +1,53 @@
+# Cluster settings
+
+# Outline
+# The first synthesis gave 20,025 cells with 2,779 um2 of standard cells and
+# 3,380 flops. The scan swap adds 0.073 um2 a flop (DFFHQNx1 to SDFHx1), so
+# 3,025 um2 are placed, and 46% utilization asks for 6,576 um2 of rows.
+# The macro row is 8 x 16.72 + 4 x 14.04 + 3 x 1.08 = 193.2 um wide, 193.32 um on
+# the site grid, and fixes the core width. Each channel keeps a 2.16 um strip of
+# rows along both pin edges, 8 x 2.16 x 84 = 1,452 um2, and the rest of the
+# channel is left to the router.
+# The block south of the row then needs 5,124 / 193.2 = 26.5 um, so 99 rows of
+# 0.27 um, and two more rows of halo under the macros give a core of
+# 413 rows (111.51 um). The core sits 1.08 um (four rows) inside the die, which
+# is 195.48 x 113.67 um.
+set core_margin 1.08
+set band_rows 99
+
+# Macro row along the north edge
+set macro_master fakeram_256x128
+set channel_width 14.04
+set back_gap 1.08
+set macro_halo 0.54
+set channel_strip 2.16
+
+# Ports at the east end of the south edge, clock outermost
+set pin_layer M5
+set pin_pitch 0.576
+set pin_order {
+  clk rst fetch_valid fetch_step lane_in result_out
+  load_addr load_wdata load_strobe load_write load_read
+  load_rdata load_done load_error
+  scan_en scan_in scan_out spare_in spare_out
+}
+
+# Power grid: M6 straps are the supply pins, repeated by the tile's M8 straps.
+# The pitch is 32 rows, 135 M6 tracks and 108 M8 tracks. VDD lies 3.24 um above
+# the die's south edge and VSS half a pitch higher, so a cluster placed on a
+# multiple of 8.64 um meets the same M8 pattern.
+set strap_pitch 8.64
+set strap_offset 2.16
+set strap_width 0.288
+set tap_distance 25
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Placement
+set place_density 0.60
+set scan_chains 4
+
+# Kit cells the floorplan names
+set tap_master TAPCELL_ASAP7_75t_R
