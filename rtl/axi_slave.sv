@@ -32,6 +32,7 @@ module axi_slave (
   input  logic [31:0] engine_read_data
 );
 
+  localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
   typedef enum logic [1:0] {
@@ -106,16 +107,20 @@ module axi_slave (
     request_strobe <= axi_wstrb;
   end
 
-  // Capture the response
+  // Capture the response, and clear it in reset so that the response
+  // outputs are known before the first access
   clock_gate u_response_gate (
     .clk         (axi_clk),
-    .enable      (complete),
+    .enable      (complete | reset),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (engine_acknowledge) begin
+    if (reset) begin
+      response <= OKAY;
+      axi_rdata <= '0;
+    end else if (engine_acknowledge) begin
       response <= engine_response;
       axi_rdata <= engine_read_data;
     end else begin
