@@ -1,0 +1,36 @@
+# Tile repair and detailed placement
+
+source [file join [file dirname [info script]] session.tcl]
+stage_begin 6_place
+
+load_stage 5_scan_stitch
+
+# Repair slew, capacitance and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report each clock with ideal edges at the slow corner
+set reports $build/reports
+foreach clock {clk axi_clk} {
+    set paths [find_timing_paths -path_delay max -to [get_clocks $clock] \
+        -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set worst inf
+    set total 0.0
+    foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        set worst [expr {min($worst, $slack)}]
+        if {$slack < 0} { set total [expr {$total + $slack}] }
+    }
+    puts [format "placed %s: WNS %.1f ps, TNS %.1f ps, %d endpoints" $clock $worst $total [llength $paths]]
+    report_checks -path_delay max -to [get_clocks $clock] -group_path_count 5 \
+        -fields {fanout capacitance slew} -digits 1 > $reports/6_place_$clock.txt
+}
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/6_place_hold.txt
+report_design_area
+
+save_stage 6_place
+write_verilog -remove_cells $tap_master $build/6_place.v
+stage_end
