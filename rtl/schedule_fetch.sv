@@ -30,7 +30,7 @@ module schedule_fetch
   logic [SCHEDULE_SRAMS-1:0]        sram_write;
   logic [7:0]                       sram_address;
   logic [127:0]                     selected_row;
-  logic [127:0]                     merged_row;
+  logic [SCHEDULE_SRAMS-1:0][127:0] merged_rows;
 
   // Track every issued step up to its execute edge
   always_ff @(posedge clk) begin
@@ -77,12 +77,16 @@ module schedule_fetch
 
   assign window_read_data = selected_row[32*window_word +: 32];
 
-  // Replace the enabled bytes of one word
+  // Replace the enabled bytes of one word in each SRAM's own row. Only the
+  // addressed SRAM is written, and a merge beside each SRAM keeps its read to
+  // write loop inside its own pin channel.
   always_comb begin
-    merged_row = selected_row;
-    for (int b = 0; b < 4; b++) begin
-      if (window_strobe[b])
-        merged_row[32*window_word + 8*b +: 8] = window_data[8*b +: 8];
+    for (int m = 0; m < SCHEDULE_SRAMS; m++) begin
+      merged_rows[m] = rows[m];
+      for (int b = 0; b < 4; b++) begin
+        if (window_strobe[b])
+          merged_rows[m][32*window_word + 8*b +: 8] = window_data[8*b +: 8];
+      end
     end
   end
 
@@ -92,7 +96,7 @@ module schedule_fetch
       .enable     (sram_enable[m]),
       .write      (sram_write[m]),
       .address    (sram_address),
-      .write_data (merged_row),
+      .write_data (merged_rows[m]),
       .read_data  (rows[m])
     );
   end
