@@ -39,8 +39,8 @@
       "rtl/sequencer.sv",
       "rtl/tile.sv",
       "model/ICGx1_ASAP7_75t_R.sv",
-      "model/AO22x2_ASAP7_75t_R.sv",
       "model/tile_model.sv",
+      "tb/tile_bench_pkg.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [
@@ -58,7 +58,8 @@
       "+test=corereset",
       "+test=phase",
       "+test=window",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

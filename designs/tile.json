@@ -45,9 +45,9 @@
   "bench": {
     "top": "tile_tb",
     "files": [
-      "model/fakeram_256x128.sv",
       "model/ICGx1_ASAP7_75t_R.sv",
       "model/tile_model.sv",
+      "tb/tile_bench_pkg.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [
@@ -64,7 +64,8 @@
       "+test=corereset",
       "+test=phase",
       "+test=window",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
