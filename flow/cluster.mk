@@ -45,7 +45,36 @@ $(CLUSTER_DIR)/5_scan_stitch.odb: $(CLUSTER_DIR)/4_global_place.odb flow/cluster
 $(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/5_scan_stitch.odb flow/cluster/6_place.tcl
 	$(call pnr_stage,flow/cluster/6_place.tcl,$(CLUSTER_DIR),6_place)
 
-# Abstract and timing views of the placed cluster, one corner a session
+# Clock tree, then setup and hold repair at SS and FF
+CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl flow/common/corners.tcl
+
+$(CLUSTER_DIR)/7_cts.odb: $(CLUSTER_DIR)/6_place.odb flow/cluster/7_cts.tcl flow/common/clock_taps.tcl $(CLUSTER_CORNER_FLOW)
+	$(call pnr_stage,flow/cluster/7_cts.tcl,$(CLUSTER_DIR),7_cts)
+
+# Global route on M2 to M6, with repair on routed estimates
+$(CLUSTER_DIR)/8_global_route.odb: $(CLUSTER_DIR)/7_cts.odb flow/cluster/8_global_route.tcl $(CLUSTER_CORNER_FLOW)
+	$(call pnr_stage,flow/cluster/8_global_route.tcl,$(CLUSTER_DIR),8_global_route)
+
+# Fill and detailed route
+$(CLUSTER_DIR)/9_detail_route.odb: $(CLUSTER_DIR)/8_global_route.odb flow/cluster/9_detail_route.tcl $(CLUSTER_CORNER_FLOW)
+	$(call pnr_stage,flow/cluster/9_detail_route.tcl,$(CLUSTER_DIR),9_detail_route)
+
+# Final database, DEF and netlist, and the extracted timing
+$(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/9_detail_route.odb flow/cluster/10_finish.tcl $(CLUSTER_CORNER_FLOW)
+	$(call pnr_stage,flow/cluster/10_finish.tcl,$(CLUSTER_DIR),10_finish)
+
+$(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v: $(CLUSTER_DIR)/final.odb ;
+
+# GDS: the kit's cell layouts merged into the routed DEF. The SRAM has no layout in
+# the kit and stays an empty cell, which sign-off takes as a black box by its LEF.
+CLUSTER_GDS_CELLS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CLUSTER_GDS_CELLS) \
+	  --empty fakeram_256x128 --output $@
+
+# Abstract and timing views of the routed cluster, one corner a session
 $(CLUSTER_DIR)/views/cluster.views.sdc: $(CLUSTER_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
@@ -54,7 +83,7 @@ $(CLUSTER_DIR)/views/cluster_ss.lib: export CORNER_LIBS := $(SS_LIBS)
 $(CLUSTER_DIR)/views/cluster_tt.lib: export CORNER_LIBS := $(TT_LIBS)
 $(CLUSTER_DIR)/views/cluster_ff.lib: export CORNER_LIBS := $(FF_LIBS)
 $(CLUSTER_DIR)/views/cluster_%.lib: export VIEW_CORNER = $(patsubst cluster_%.lib,%,$(notdir $@))
-$(CLUSTER_DIR)/views/cluster_%.lib: $(CLUSTER_DIR)/6_place.odb $(CLUSTER_DIR)/views/cluster.views.sdc flow/cluster/views.tcl
+$(CLUSTER_DIR)/views/cluster_%.lib: $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/views/cluster.views.sdc flow/cluster/views.tcl
 	$(call pnr_stage,flow/cluster/views.tcl,$(CLUSTER_DIR),views_$*)
 
 CLUSTER_VIEWS := $(foreach corner,ss tt ff,$(CLUSTER_DIR)/views/cluster_$(corner).lib)
@@ -70,18 +99,19 @@ $(CLUSTER_DIR)/%.def: $(CLUSTER_DIR)/%.odb ;
 cluster-check-def:
 	DEF=$(DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-placed cluster-views cluster-check cluster-check-def \
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-placed cluster-routed cluster-views cluster-check cluster-check-def \
   cluster-ci cluster-eqcheck cluster-early cluster-picture cluster-clean
 
 cluster-synth: $(CLUSTER_DIR)/synth.v
+cluster-routed: $(CLUSTER_DIR)/final.gds
 cluster-floorplan: $(CLUSTER_DIR)/2_power_grid.odb
 cluster-placed: $(CLUSTER_DIR)/6_place.odb
 cluster-views: $(CLUSTER_VIEWS)
 cluster-check: $(CLUSTER_DIR)/check.ok
 
-# Everything from a clean folder to the placed cluster and its views
+# Everything from a clean folder to the routed cluster, its GDS and its views
 cluster-place: cluster-clean
-	$(MAKE) cluster-placed cluster-check cluster-views
+	$(MAKE) cluster-placed cluster-check cluster-routed cluster-views
 
 # What CI runs: synthesis and the flow through global placement, the
 # equivalence of that netlist, and the early sign-off on its DEF
@@ -101,3 +131,46 @@ cluster-eqcheck: $(CLUSTER_DIR)/5_scan_stitch.odb
 # Picture of the placed cluster
 cluster-picture: $(CLUSTER_DIR)/6_place.def
 	DEF=$< PICTURE=$(CLUSTER_DIR)/reports/6_place.png $(OPENROAD) flow/common/picture.tcl
+
+# Own checks on the routed cluster: utilization, SLVT share, clock tree at every corner.
+# Utilization starts at 46% and grows with the tree and repairs, and 60% still
+# leaves rows for the engineering changes.
+CLUSTER_MAX_UTILIZATION ?= 60
+CLUSTER_MAX_SLVT_PCT ?= 35
+CLUSTER_MAX_INSERTION_PS ?= 250
+CLUSTER_MAX_SKEW_PS ?= 50
+CLUSTER_CHECK_DIR := $(CLUSTER_DIR)/own_checks
+OWN_VERDICT := ^(utilization|vt share|clock tree)
+
+cluster_utilization = DEF=$(1) MAX_UTILIZATION=$(CLUSTER_MAX_UTILIZATION) $(OPENROAD) scripts/check_utilization.tcl
+cluster_vt_share = python3 scripts/check_vt_share.py $(1) --max-pct $(CLUSTER_MAX_SLVT_PCT)
+cluster_clock_tree = DEF=$(1) SDC=$(CLUSTER_SDC) CLOCK_CORNER=$(2) CORNER_LIBS="$(3)" CLOCK_WIRE_LAYER=M5 LOG=$(4) MACROS=fakeram_256x128 \
+  MAX_INSERTION=$(CLUSTER_MAX_INSERTION_PS) MAX_SKEW=$(CLUSTER_MAX_SKEW_PS) $(OPENROAD) scripts/check_clock_tree.tcl
+
+# Run a check into its log and print its verdict: $(1) command, $(2) log
+own_check = $(1) > $(2) 2>&1; status=$$?; grep -E "$(OWN_VERDICT)" $(2); exit $$status
+
+# Run a check on a damaged input, which it must judge and fail: $(1) command, $(2) log
+own_check_bad = if $(1) > $(2) 2>&1; then grep -E "$(OWN_VERDICT)" $(2); echo "passed a damaged input, see $(2)"; exit 1; fi; \
+  grep -E "$(OWN_VERDICT).*FAIL" $(2) || { tail -5 $(2); echo "failed without a verdict, see $(2)"; exit 1; }
+
+.PHONY: cluster-own-checks cluster-own-checks-bad
+
+cluster-own-checks: $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v
+	@mkdir -p $(CLUSTER_CHECK_DIR)
+	@$(call own_check,$(call cluster_utilization,$(CLUSTER_DIR)/final.def),$(CLUSTER_CHECK_DIR)/utilization.log)
+	@$(call own_check,$(call cluster_vt_share,$(CLUSTER_DIR)/final.v),$(CLUSTER_CHECK_DIR)/vt_share.log)
+	@$(call own_check,$(call cluster_clock_tree,$(CLUSTER_DIR)/final.def,ss,$(SS_LIBS),$(CLUSTER_CHECK_DIR)/clock_ss.log),$(CLUSTER_CHECK_DIR)/clock_ss.log)
+	@$(call own_check,$(call cluster_clock_tree,$(CLUSTER_DIR)/final.def,tt,$(TT_LIBS),$(CLUSTER_CHECK_DIR)/clock_tt.log),$(CLUSTER_CHECK_DIR)/clock_tt.log)
+	@$(call own_check,$(call cluster_clock_tree,$(CLUSTER_DIR)/final.def,ff,$(FF_LIBS),$(CLUSTER_CHECK_DIR)/clock_ff.log),$(CLUSTER_CHECK_DIR)/clock_ff.log)
+
+# Damaged inputs: rows cut to a tenth, every RVT cell made SLVT, and the placed
+# layout, which has no clock tree
+cluster-own-checks-bad: $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/6_place.def
+	@mkdir -p $(CLUSTER_CHECK_DIR)
+	awk '/^ROW / && ++rows % 10 { next } { print }' $(CLUSTER_DIR)/final.def > $(CLUSTER_CHECK_DIR)/few_rows.def
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CLUSTER_DIR)/final.v > $(CLUSTER_CHECK_DIR)/slvt.v
+	@$(call own_check_bad,$(call cluster_utilization,$(CLUSTER_CHECK_DIR)/few_rows.def),$(CLUSTER_CHECK_DIR)/utilization_bad.log)
+	@$(call own_check_bad,$(call cluster_vt_share,$(CLUSTER_CHECK_DIR)/slvt.v),$(CLUSTER_CHECK_DIR)/vt_share_bad.log)
+	@$(call own_check_bad,$(call cluster_clock_tree,$(CLUSTER_DIR)/6_place.def,ss,$(SS_LIBS),$(CLUSTER_CHECK_DIR)/clock_bad.log),$(CLUSTER_CHECK_DIR)/clock_bad.log)
+	@echo "own checks: each failed on its damaged input"

@@ -4,7 +4,8 @@ design = "designs/cluster.json"
 
 [files]
 synth = "build/cluster/synth.v"
-def = "build/cluster/6_place.def"
+def = "build/cluster/final.def"
+gds = "build/cluster/final.gds"
 
 [[mode]]
 name = "func"
@@ -36,3 +37,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched in the layout"
+
+# Ports reserved for the planned engineering changes
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare_in is reserved for the engineering changes and unread in this revision"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare_out is reserved for the engineering changes and tied low in this revision"

@@ -7,9 +7,17 @@ open_stage 5_scan_stitch
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Put a buffer on every port, which sign-off requires wherever a port meets logic
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# Repair setup at SS ahead of the tree, with room for the clock skew and the wires to come
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 

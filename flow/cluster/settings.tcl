@@ -8,12 +8,15 @@
 # the site grid, and fixes the core width. Each channel keeps a 2.16 um strip of
 # rows along both pin edges, 8 x 2.16 x 84 = 1,452 um2, and the rest of the
 # channel is left to the router.
-# The block south of the row then needs 5,124 / 193.2 = 26.5 um, so 99 rows of
+# The block south of the row then needs 5,124 / 193.2 = 26.5 um, so 98 rows of
 # 0.27 um, and two more rows of halo under the macros give a core of
-# 413 rows (111.51 um). The core sits 1.08 um (four rows) inside the die, which
-# is 195.48 x 113.67 um.
+# 412 rows (111.24 um). The core sits 1.08 um (four rows) inside the die, which
+# is 195.48 x 113.40 um.
+# The SRAMs stand flush with the north edge of the core, and their M4 pins meet
+# the router's tracks only if that edge lies on the M4 pitch (0.048 um). 1.08 um
+# plus 412 rows does (112.32 um), while 413 rows left every pin without access.
 set core_margin 1.08
-set band_rows 99
+set band_rows 98
 
 # Macro row along the north edge
 set macro_master fakeram_256x128
@@ -47,7 +50,46 @@ set clock_layers M4-M6
 
 # Placement
 set place_density 0.60
+set place_setup_margin 20
 set scan_chains 4
+
+# Clock tree from the clock pin, estimated on M5 wires. SLVT buffers keep the
+# insertion delay inside the 250 ps budget, where LVT ones reached 267 ps at SS.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+
+# SRAM clocks: each pair is fed by a repeater chain from the tree net whose arrival
+# plus the chain's estimated pace (ps/um) comes nearest to the register mean less
+# the lead. A lead of 230 ps picks the root net. The SRAMs then come ahead of
+# their launching registers at every corner, which clears the 55 ps input hold.
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_lead 230
+set macro_clock_pace 0.4
+set macro_clock_step 90
+
+# Repair behind the tree
+set cts_setup_margin 15
+set cts_hold_margin 5
+
+# Repair on global routes
+set route_setup_margin 10
+set route_hold_margin 10
+
+# Detailed route, held to the signal layers
+set route_bottom_layer M2
+set route_top_layer M6
+
+# Fill, each threshold voltage with its own implant
+set fill_cells {}
+foreach flavour {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # Kit cells the floorplan names
 set tap_master TAPCELL_ASAP7_75t_R

@@ -2,11 +2,14 @@
 
 source flow/common/open.tcl
 source flow/cluster/settings.tcl
-open_stage 6_place
+open_stage 10_finish
 
-# Time the placed cluster without port drivers, which the view would count twice
+# Time the routed cluster without port drivers, which the view would count twice
+set ::clock_tree_built 1
 read_constraints $out_dir/views/cluster.views.sdc
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out_dir/views/cluster_$::env(VIEW_CORNER).spef
+read_spef $out_dir/views/cluster_$::env(VIEW_CORNER).spef
 
 # One corner a session, so that its clock-to-output is its own
 set corner $::env(VIEW_CORNER)

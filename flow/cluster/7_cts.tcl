@@ -1,0 +1,57 @@
+# Cluster clock tree
+
+source flow/cluster/settings.tcl
+source flow/common/corners.tcl
+source flow/common/clock_taps.tcl
+open_layout 6_place
+read_mode_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Estimate clock wires on the layer that carries the trunks
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAMs off the clock net, so that the tree is built for the registers alone
+set sram_clock_pins [detach_macro_clocks $macro_master $macro_clock_pin]
+
+# Build the tree; CTS_ARGS may add the tree builder's own options
+set tool_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$tool_args
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Hang the SRAMs on the tree ahead of their launching registers
+attach_macro_clocks $sram_clock_pins $macro_clock_lead $macro_clock_pace $macro_clock_step $macro_clock_buffer
+estimate_parasitics -placement
+
+# Time against the built tree: the port budgets now count from the mean register arrival
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+report_corner_slack 7_cts_tree
+report_macro_hold $macro_master 7_cts_tree
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "direction == input"]
+foreach corner {slow fast} {
+  report_checks -path_delay min -corner $corner -to $sram_inputs -group_path_count 3 > $out_dir/reports/7_cts_tree_sram_hold_$corner.txt
+}
+
+# Repair setup and hold at SS and FF
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_corner_slack 7_cts
+count_hold_buffers 7_cts $macro_master
+report_macro_hold $macro_master 7_cts
+report_checks -path_delay max -corner slow -group_path_count 10 > $out_dir/reports/7_cts_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 10 > $out_dir/reports/7_cts_hold.txt
+report_clock_skew > $out_dir/reports/7_cts_skew.txt
+report_clock_latency > $out_dir/reports/7_cts_latency.txt
+report_design_area
+save_layout 7_cts

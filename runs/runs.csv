@@ -1,0 +1,10 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,commit_note
+cluster_place_base,2026-12-19,cluster,6_place,-48.0,-140.0,,,,23745,14620,committed placement: no setup repair
+cluster_place_repair,2026-12-19,cluster,6_place,118.7,0.0,,,,23788,14618,ports buffered and setup repaired with a 20 ps margin
+cluster_sram_leaf_tap,2026-12-19,cluster,7_cts,34.2,0.0,10.0,,,,,SRAM clocks on leaf nets: 1000 of 1112 SRAM inputs missed hold before repair; 5291 hold buffers
+cluster_sram_early_net,2026-12-19,cluster,7_cts,42.8,0.0,10.0,,,,15018,SRAM clocks on a tree net 100 ps early: 716 inputs missed; 3472 hold buffers
+cluster_sram_root_net,2026-12-19,cluster,7_cts,48.6,0.0,10.0,,,,,SRAM clocks on the root net with one buffer: 472 inputs missed; 2826 hold buffers
+cluster_sram_chain,2026-12-19,cluster,7_cts,43.6,0.0,7.0,,,,14759,SRAM clocks on repeater chains from the root: 5 inputs missed by 1.5 ps; 330 hold buffers (32 into SRAMs)
+cluster_route_access,2026-12-19,cluster,9_detail_route,,,,0,,,,detailed route stopped: 2136 SRAM pins off the M4 tracks (DRT-0073); core cut to 412 rows
+cluster_route_lvt_tree,2026-12-19,cluster,signoff,71.5,0.0,3.6,0,0,25849,14903,routed with an LVT clock tree: insertion 266.6 ps at SS over the 250 ps budget
+cluster_route_slvt_tree,2026-12-19,cluster,signoff,43.3,0.0,6.4,0,0,25918,14892,routed with an SLVT clock tree: insertion 246.0/192.1/164.2 ps and skew 27.0/25.2/24.6 ps at SS/TT/FF

@@ -1,0 +1,9 @@
+name,figure,value
+cluster,cell_area_um2,3567.23
+cluster,core_area_um2,21504.9
+cluster,die_area_um2,22167.4
+cluster,hold_slack_ns,0.00637
+cluster,period_ns,1.111
+cluster,setup_slack_ns,0.043262
+cluster,synth_cells,20017
+cluster,wire_length_um,376657
