@@ -152,19 +152,22 @@ proc through_buffer {iterm} {
   [lindex $outputs 0] getNet
 }
 proc follow {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set hop NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [list [$iterm getInst] $net]
-      }
-      set beyond [through_buffer $iterm]
-      if {$beyond ne "NULL"} {
-        set hop $beyond
+  set queue [list $net]
+  for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+    set next_queue {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list [$iterm getInst] $net]
+        }
+        set beyond [through_buffer $iterm]
+        if {$beyond ne "NULL"} {
+          lappend next_queue $beyond
+        }
       }
     }
-    set net $hop
+    set queue $next_queue
   }
   return [list "" NULL]
 }
