@@ -8,3 +8,5 @@ cluster_sram_chain,2026-12-19,cluster,7_cts,43.6,0.0,7.0,,,,14759,SRAM clocks on
 cluster_route_access,2026-12-19,cluster,9_detail_route,,,,0,,,,detailed route stopped: 2136 SRAM pins off the M4 tracks (DRT-0073); core cut to 412 rows
 cluster_route_lvt_tree,2026-12-19,cluster,signoff,71.5,0.0,3.6,0,0,25849,14903,routed with an LVT clock tree: insertion 266.6 ps at SS over the 250 ps budget
 cluster_route_slvt_tree,2026-12-19,cluster,signoff,43.3,0.0,6.4,0,0,25918,14892,routed with an SLVT clock tree: insertion 246.0/192.1/164.2 ps and skew 27.0/25.2/24.6 ps at SS/TT/FF
+tile_place_shared_merge,2026-12-19,tile,6_place,-81.9,,,,,,,schedule SRAMs written from one shared merge of all five rows
+tile_place_sram_merge,2026-12-19,tile,6_place,50.9,0.0,,,,,,each schedule SRAM merges its own row
