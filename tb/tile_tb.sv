@@ -177,8 +177,8 @@ module tile_tb;
     // Compare link_out with every open candidate
     if (!bench.compare_link(link_out))
       fail($sformatf("link_out %h, expected %h (known %h)", link_out, model().link_out, model().link_out_known));
-    if (core_reset_seen && scan_out !== 4'd0)
-      fail($sformatf("scan_out %b, expected 0", scan_out));
+    // Leave scan_out alone: in a netlist it carries the last flop of each
+    // chain, and its value outside shift mode is not specified
 
     // Record executed steps
     if (record_select > 0 && model().executed && model().executed_cycle < RECORD_CYCLES) begin
