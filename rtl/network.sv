@@ -23,6 +23,7 @@ module network
   logic [OUTPUTS-1:0][CLUSTERS:0]       select_source;
   logic [OUTPUTS-1:0][4:0]              select_index;
   logic [OUTPUTS-1:0]                   selected;
+  logic [CLUSTERS-1:0][31:0]            result_table;
   logic [LINK_WIDTH-1:0]                inbound;
   logic                                 select_clk;
   logic                                 step_clk;
@@ -61,19 +62,24 @@ module network
       select_index[o] <= codes[o][4:0];
   end
 
-  // Select among the 96 sources as an AND-OR tree on selects decoded a
-  // cycle early, because the cluster results arrive late after crossing
-  // the tile
+  // Widen each cluster's results to the index range
   always_comb begin
-    for (int o = 0; o < OUTPUTS; o++) begin
-      selected[o] = 1'b0;
-      for (int c = 0; c < CLUSTERS; c++) begin
-        for (int p = 0; p < PROCESSORS; p++)
-          selected[o] = selected[o] | (select_source[o][c] & (select_index[o] == 5'(p)) & results[c][p]);
-      end
-      for (int i = 0; i < LINK_WIDTH; i++)
-        selected[o] = selected[o] | (select_source[o][LINK_SOURCE] & (select_index[o] == 5'(i)) & inbound[i]);
+    for (int c = 0; c < CLUSTERS; c++)
+      result_table[c] = 32'(results[c]);
+  end
+
+  // Pick one source in each group on an index registered a cycle early, then
+  // the group by its decoded select, because the cluster results arrive late
+  // after crossing the tile
+  for (genvar o = 0; o < OUTPUTS; o++) begin : g_output
+    logic [CLUSTERS:0] picked;
+
+    for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
+      assign picked[c] = result_table[c][select_index[o]];
     end
+
+    assign picked[LINK_SOURCE] = inbound[select_index[o]];
+    assign selected[o] = |(select_source[o] & picked);
   end
 
   clock_gate u_step_gate (

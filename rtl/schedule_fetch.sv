@@ -31,6 +31,7 @@ module schedule_fetch
   logic [7:0]                       sram_address;
   logic [127:0]                     selected_row;
   logic [SCHEDULE_SRAMS-1:0][127:0] merged_rows;
+  logic [15:0]                      byte_enable;
 
   // Track every issued step up to its execute edge
   always_ff @(posedge clk) begin
@@ -77,16 +78,17 @@ module schedule_fetch
 
   assign window_read_data = selected_row[32*window_word +: 32];
 
-  // Replace the enabled bytes of one word in each SRAM's own row. Only the
-  // addressed SRAM is written, and a merge beside each SRAM keeps its read to
-  // write loop inside its own pin channel.
-  always_comb begin
-    for (int m = 0; m < SCHEDULE_SRAMS; m++) begin
-      merged_rows[m] = rows[m];
-      for (int b = 0; b < 4; b++) begin
-        if (window_strobe[b])
-          merged_rows[m][32*window_word + 8*b +: 8] = window_data[8*b +: 8];
-      end
+  // Enable the strobed bytes of the addressed word
+  for (genvar byte_lane = 0; byte_lane < 16; byte_lane++) begin : g_byte
+    assign byte_enable[byte_lane] = window_strobe[byte_lane % 4] & (window_word == 2'(byte_lane / 4));
+  end
+
+  // Replace the enabled bytes in each SRAM's own row. Only the addressed SRAM
+  // is written, and a merge beside each SRAM keeps its read to write loop
+  // inside its own pin channel.
+  for (genvar m = 0; m < SCHEDULE_SRAMS; m++) begin : g_merge
+    for (genvar byte_lane = 0; byte_lane < 16; byte_lane++) begin : g_byte
+      assign merged_rows[m][8*byte_lane +: 8] = byte_enable[byte_lane] ? window_data[8*(byte_lane % 4) +: 8] : rows[m][8*byte_lane +: 8];
     end
   end
 
