@@ -21,7 +21,7 @@ SIGNOFF = $(PIN) signoff
 ci: ci-function ci-cluster ci-tile checks
 
 ci-function:
-	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
 	$(SIGNOFF) run signoff/cluster.toml --only lock,design --out build/signoff/ci_cluster
 
 ci-cluster: cluster-ci cluster-check

@@ -39,6 +39,34 @@ Structure
 instantiated without a parameter override, so every level takes the package's
 value. The architecture accepts 12 to 20 processors; throughput follows.
 
+Sizing
+------
+
+``PROCESSORS`` stays at the planned 16. The first synthesis at each size gave
+these cluster counts, with every flop kept and before scan:
+
+.. list-table:: Cluster cells by ``PROCESSORS`` (first synthesis)
+   :header-rows: 1
+
+   * - ``PROCESSORS``
+     - 12
+     - 13
+     - 16
+     - 20
+   * - Cells
+     - 14,711
+     - 16,595
+     - 21,319
+     - 29,076
+
+16 is the value nearest the planned 22,000 cells per cluster. The flow's
+synthesis of the cluster gives 20,017 cells (3,380 flops, 90 clock gates and
+8 SRAMs), and the top alone 9,990 cells (1,182 flops and 5 SRAMs), so the
+tile synthesizes to about 90,000 cells. Scan, port buffers, the clock trees,
+hold repair and taps bring the routed cluster to 25,918 cells. At 20
+processors ten SRAMs would widen the cluster and the forwarding loop, and the
+floorplan and loop budget would have to be derived again.
+
 Step pipeline
 -------------
 
@@ -144,6 +172,43 @@ inbound link enters on the west edge, the outbound link leaves on the east
 edge, and AXI4-Lite, ``step_sync``, the resets and the scan ports are on the
 south edge. The clock pin is at the southwest corner, at the chip's clock-tree
 tap. Nets of the north clusters reach the band on M7 over the south clusters.
+
+.. list-table:: Derived outlines
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Cluster width
+     - 195.48 um
+     - 8 SRAMs of 16.72 um, 4 pin channels of 14.06 um, 3 gaps of 1.08 um
+       between pairs, and the core margin
+   * - Cluster height
+     - 113.40 um
+     - 84 um SRAM row and 98 rows of 0.27 um for the processor block; the
+       row count keeps every SRAM pin on an M4 track
+   * - Cluster placeable area
+     - 6,600 um2
+     - the core less SRAMs, halos and the blocked middle of each channel;
+       3,025 um2 of cells with scan gives 46% at the start
+   * - Tile outline
+     - 407.43 um square
+     - two cluster widths and the vertical channel
+   * - Vertical channel
+     - 11.98 um
+     - at most 12 um; the east column is moved by less than a track so that
+       the mirrored cluster pins land on the tile's tracks
+   * - Horizontal channel
+     - 7.29 um
+     - the row pitch of 120.96 um is 14 strap pitches, so one M8 pattern lies
+       over both cluster rows; the next value on the pitch, 15.93 um, would
+       break the 12 um limit
+   * - South band
+     - 168.48 um
+     - the rest of the square; it holds the five schedule SRAMs upright
+   * - Cluster M6 straps
+     - 0.288 um wide, 8.64 um pitch, VDD at 3.24 um and VSS at 7.56 um
+     - repeated by the tile's M8 straps directly above
 
 Clusters route signals on M2 to M6 and the top on M2 to M7. M8 and M9 carry
 the tile's power mesh. The cluster grid ends in horizontal M6 straps, which
