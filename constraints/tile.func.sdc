@@ -55,11 +55,11 @@ set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
-# Scan ports; scan_out carries data only in shift mode, so in this mode it gets
-# no outside budget beyond the tile's own path
+# Scan ports; scan_out carries data only in shift mode, so in this mode it keeps
+# only a token outside budget of 100 ps
 set_input_delay {*}$core_outside -max 555 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Resets

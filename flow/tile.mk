@@ -9,7 +9,7 @@ TILE_RTL := rtl/tile_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reset_contro
   rtl/clock_divider.sv rtl/sequencer.sv rtl/sram_256x128.sv rtl/schedule_fetch.sv \
   rtl/network.sv rtl/axi_slave.sv rtl/core_access.sv rtl/control_registers.sv rtl/tile.sv
 
-# Cluster abstract and slow-corner timing view, from the placed cluster
+# Cluster abstract and timing views, from the routed cluster
 TILE_CLUSTER_VIEWS := $(CLUSTER_DIR)/views
 TILE_CLUSTER_LEF := $(TILE_CLUSTER_VIEWS)/cluster.lef
 TILE_CLUSTER_LIB := $(TILE_CLUSTER_VIEWS)/cluster_ss.lib
@@ -31,6 +31,8 @@ $(TILE_DIR)/%: export RESET := rst_n rst_axi_n
 $(TILE_DIR)/%: export MACRO_LEFS := $(MACRO_LEFS) $(TILE_CLUSTER_LEF)
 $(TILE_DIR)/%: export LIBS_SS := $(SS_LIBS) $(TILE_CLUSTER_LIB)
 $(TILE_DIR)/%: export CORNER_LIBS := $(SS_LIBS) $(TILE_CLUSTER_LIB)
+$(TILE_DIR)/%: export LIBS_TT := $(TT_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_tt.lib
+$(TILE_DIR)/%: export LIBS_FF := $(FF_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_ff.lib
 
 # The cluster views come from the cluster's own targets, run in a make of their own
 # because a prerequisite would inherit the tile's settings (MACRO_LEFS names cluster.lef).
@@ -67,6 +69,40 @@ $(TILE_DIR)/5_scan_stitch.odb: $(TILE_DIR)/4_global_place.odb flow/tile/5_scan_s
 $(TILE_DIR)/6_place.odb: $(TILE_DIR)/5_scan_stitch.odb flow/tile/6_place.tcl
 	$(call pnr_stage,flow/tile/6_place.tcl,$(TILE_DIR),6_place)
 
+# Clock trunk and tree, then setup and hold repair at SS and FF
+TILE_CORNER_FLOW := flow/tile/settings.tcl flow/common/corners.tcl
+
+$(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_place.odb flow/tile/7_cts.tcl flow/common/clock_taps.tcl $(TILE_CORNER_FLOW)
+	$(call pnr_stage,flow/tile/7_cts.tcl,$(TILE_DIR),7_cts)
+
+# Global route on M2 to M7, with repair on routed estimates
+$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_cts.odb flow/tile/8_global_route.tcl $(TILE_CORNER_FLOW)
+	$(call pnr_stage,flow/tile/8_global_route.tcl,$(TILE_DIR),8_global_route)
+
+# Fill and detailed route
+$(TILE_DIR)/9_detail_route.odb: $(TILE_DIR)/8_global_route.odb flow/tile/9_detail_route.tcl $(TILE_CORNER_FLOW)
+	$(call pnr_stage,flow/tile/9_detail_route.tcl,$(TILE_DIR),9_detail_route)
+
+# Final database, DEF, netlist and parasitics
+$(TILE_DIR)/final.odb: $(TILE_DIR)/9_detail_route.odb flow/tile/10_finish.tcl $(TILE_CORNER_FLOW)
+	$(call pnr_stage,flow/tile/10_finish.tcl,$(TILE_DIR),10_finish)
+
+$(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb ;
+
+# GDS: the kit's cells and the routed cluster's own GDS under each cluster instance. The SRAM
+# has no layout in the kit and stays an empty cell, which sign-off takes as a black box by its LEF.
+TILE_CLUSTER_GDS := $(CLUSTER_DIR)/final.gds
+TILE_GDS_CELLS := $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+# The cluster's GDS brings its own copies of the kit's cells, which the merge renames (NAME$$1);
+# these are folded back onto the kit's cells, so that every cell keeps its library name.
+$(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_CLUSTER_GDS) scripts/merge_gds.py scripts/fold_cell_copies.py
+	python3 scripts/merge_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)) --gds $(TILE_GDS_CELLS) $(TILE_CLUSTER_GDS) \
+	  --empty fakeram_256x128 --output $(TILE_DIR)/merged.gds
+	python3 scripts/fold_cell_copies.py $(TILE_DIR)/merged.gds --output $@
+	rm $(TILE_DIR)/merged.gds
+
 $(TILE_DIR)/%.def: $(TILE_DIR)/%.odb ;
 $(TILE_DIR)/6_place.v $(TILE_DIR)/reports/scan_chains.txt: $(TILE_DIR)/6_place.odb ;
 
@@ -78,6 +114,11 @@ tile-check-scan: $(TILE_DIR)/6_place.v $(TILE_DIR)/reports/scan_chains.txt
 # Floorplan targets on the placed tile
 $(TILE_DIR)/check.ok: $(TILE_DIR)/6_place.def scripts/check_tile_floorplan.tcl flow/tile/settings.tcl
 	$(call expect_pass,DEF=$< $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_DIR)/logs/check.log,tile floorplan)
+	touch $@
+
+# The same floorplan check on the routed tile
+$(TILE_DIR)/check_routed.ok: $(TILE_DIR)/final.def scripts/check_tile_floorplan.tcl flow/tile/settings.tcl
+	$(call expect_pass,DEF=$< $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_DIR)/logs/check_routed.log,tile floorplan)
 	touch $@
 
 # Proves that the check sees a damaged floorplan: u_cluster_1 turned upright and
@@ -96,15 +137,89 @@ $(TILE_DIR)/check_bad.ok: $(TILE_DIR)/damaged/6_place.def scripts/check_tile_flo
 $(TILE_DIR)/reports/6_place.png: $(TILE_DIR)/6_place.def flow/tile/picture.tcl
 	DEF=$< PICTURE=$@ $(OPENROAD) flow/tile/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
 
-.PHONY: tile-cluster-views tile-synth tile-floorplan tile-placed tile-check tile-check-bad tile-check-scan tile-picture tile-clean
+.PHONY: tile-cluster-views tile-synth tile-floorplan tile-placed tile-routed tile-check tile-check-routed tile-check-bad tile-check-scan tile-picture tile-clean
 
 # The views are brought up to date first, since make works the prerequisites in order
 tile-synth: tile-cluster-views $(TILE_DIR)/synth.v
 tile-floorplan: tile-cluster-views $(TILE_DIR)/2_power_grid.odb
 tile-placed: tile-cluster-views $(TILE_DIR)/6_place.odb
 tile-check: $(TILE_DIR)/check.ok
+tile-check-routed: $(TILE_DIR)/check_routed.ok
 tile-check-bad: $(TILE_DIR)/check_bad.ok
 tile-picture: $(TILE_DIR)/reports/6_place.png
+tile-routed: $(TILE_DIR)/final.gds
 
 tile-clean:
 	rm -rf $(TILE_DIR)
+
+# Sign-off of the routed tile: timing between layouts, and the whole run, one at a time on the machine
+tile-signoff-timing tile-signoff: PIN_CPUS = $(TILE_CPUS)
+
+tile-signoff-timing: $(TILE_DIR)/final.def
+	$(PIN) signoff run signoff/tile.toml --only slack,electrical,clocks --out build/signoff/tile_timing
+
+tile-signoff: $(TILE_DIR)/final.gds
+	$(PIN) signoff run signoff/tile.toml
+
+.PHONY: tile-signoff-timing tile-signoff
+
+# Flat checks across the hierarchy: both levels' routed netlists and parasitics, the cluster's
+# read once for each copy, one session for each mode and corner
+TILE_FLAT_DIR := $(TILE_DIR)/flat
+TILE_FLAT_LIBS_ss := $(SS_LIBS)
+TILE_FLAT_LIBS_tt := $(TT_LIBS)
+TILE_FLAT_LIBS_ff := $(FF_LIBS)
+TILE_FLAT_INPUTS := $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef
+TILE_MAX_INSERTION_PS ?= 595
+TILE_MAX_AXI_INSERTION_PS ?= 714
+TILE_MAX_SKEW_PS ?= 100
+TILE_MAX_PIN_SKEW_PS ?= 30
+
+# Environment of one flat session: $(1) tile netlist, $(2) SDC, $(3) corner, $(4) mode
+tile_flat_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" FLAT_LEFS="$(LEF_DIR)/fakeram_256x128.lef" \
+  FLAT_LIBS="$(TILE_FLAT_LIBS_$(3))" TOP_NETLIST=$(1) TOP_SPEF=$(TILE_DIR)/final.spef \
+  BLOCK_NETLIST=$(CLUSTER_DIR)/final.v BLOCK_SPEF=$(CLUSTER_DIR)/final.spef \
+  BLOCK_INSTANCES="u_cluster_0 u_cluster_1 u_cluster_2 u_cluster_3" FLAT_SDC=$(2) \
+  FLAT_CORNER=$(3) FLAT_MODE=$(4) FLAT_OUT=$(TILE_FLAT_DIR) \
+  MAX_INSERTION_CORE=$(TILE_MAX_INSERTION_PS) MAX_INSERTION_AXI=$(TILE_MAX_AXI_INSERTION_PS) \
+  MAX_SKEW=$(TILE_MAX_SKEW_PS) MAX_PIN_SKEW=$(TILE_MAX_PIN_SKEW_PS) MACROS=fakeram_256x128
+
+# Run one flat session into its log and print its verdicts; a session that ends without one fails:
+# $(1) script, $(2) log, $(3) environment, $(4) name of the check
+tile_flat_run = $(3) $(PNR) $(1) > $(2) 2>&1 || failed=1; \
+  grep -E "^$(4).*(PASS|FAIL)" $(2) || { tail -5 $(2); echo "$(4): FAIL, no verdict in $(2)"; failed=1; };
+
+tile-flat-timing tile-flat-clock tile-flat-bad: THREADS = $(TILE_THREADS)
+tile-flat-timing tile-flat-clock tile-flat-bad: PIN_CPUS = $(TILE_CPUS)
+
+tile-flat-timing: $(TILE_FLAT_INPUTS)
+	@mkdir -p $(TILE_FLAT_DIR)
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,ss tt ff,echo "flat timing: $(mode) at $(corner)"; \
+	  $(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/timing_$(mode)_$(corner).log,$(call tile_flat_env,$(TILE_DIR)/final.v,constraints/tile.$(mode).sdc,$(corner),$(mode)),flat timing))) \
+	exit $$failed
+
+tile-flat-clock: $(TILE_FLAT_INPUTS)
+	@mkdir -p $(TILE_FLAT_DIR)
+	@failed=0; \
+	$(foreach corner,ss tt ff,echo "flat clock: $(corner)"; \
+	  $(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/clock_$(corner).log,$(call tile_flat_env,$(TILE_DIR)/final.v,constraints/tile.func.sdc,$(corner),func),flat clock)) \
+	exit $$failed
+
+# Damaged inputs, which both checks must judge and fail: a core clock of 700 ps, and a tile whose
+# trunk, tap and delay line are built from the weakest buffer
+tile-flat-bad: $(TILE_FLAT_INPUTS)
+	@mkdir -p $(TILE_FLAT_DIR)/bad
+	sed -E 's/^(create_clock .*-period) 1111/\1 700/' constraints/tile.func.sdc > $(TILE_FLAT_DIR)/bad/tile.func.sdc
+	sed -E 's/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ (clock_(trunk|top_tap|delay)[_0-9]* )/\1BUFx2_ASAP7_75t_R \2/' \
+	  $(TILE_DIR)/final.v > $(TILE_FLAT_DIR)/bad/final.v
+	@grep -q "BUFx2_ASAP7_75t_R clock_trunk_" $(TILE_FLAT_DIR)/bad/final.v || { echo "flat bad: the trunk was not found in the netlist"; exit 1; }
+	@failed=0; \
+	$(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/bad/timing.log,$(call tile_flat_env,$(TILE_DIR)/final.v,$(TILE_FLAT_DIR)/bad/tile.func.sdc,ss,func),flat timing) \
+	$(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/bad/clock.log,$(call tile_flat_env,$(TILE_FLAT_DIR)/bad/final.v,constraints/tile.func.sdc,ss,func),flat clock) \
+	status=0; \
+	grep -q "^flat timing.*FAIL setup" $(TILE_FLAT_DIR)/bad/timing.log || { echo "flat timing passed a 700 ps clock"; status=1; }; \
+	grep -q "^flat clock.*FAIL" $(TILE_FLAT_DIR)/bad/clock.log || { echo "flat clock passed a weak trunk"; status=1; }; \
+	[ $$status -eq 0 ] && echo "flat checks: each failed on its damaged input"; exit $$status
+
+.PHONY: tile-flat-timing tile-flat-clock tile-flat-bad

@@ -10,3 +10,10 @@ cluster_route_lvt_tree,2026-12-19,cluster,signoff,71.5,0.0,3.6,0,0,25849,14903,r
 cluster_route_slvt_tree,2026-12-19,cluster,signoff,43.3,0.0,6.4,0,0,25918,14892,routed with an SLVT clock tree: insertion 246.0/192.1/164.2 ps and skew 27.0/25.2/24.6 ps at SS/TT/FF
 tile_place_shared_merge,2026-12-19,tile,6_place,-81.9,,,,,,,schedule SRAMs written from one shared merge of all five rows
 tile_place_sram_merge,2026-12-19,tile,6_place,50.9,0.0,,,,,,each schedule SRAM merges its own row
+tile_cts_sram_pairs,2026-12-19,tile,7_cts,45.7,0.0,5.8,,,,97765,SRAM clocks hung in pairs across the die on the tap and delay line: top register mean 547.1 ps against 494.0
+tile_cts_sram_each,2026-12-19,tile,7_cts,86.0,0.0,5.1,,,,97891,each SRAM on its own tree net with the trunk and tap hidden: top register mean 486.3 ps against 494.0
+tile_route_access,2026-12-19,tile,9_detail_route,,,,0,,,,detailed route stopped: 1335 SRAM pins off the M4 tracks (DRT-0073); SRAM row moved to y = 4.32 um
+tile_route_first,2026-12-19,tile,signoff,,,-0.3,0,0,,,first tile timed by sign-off: 44 ports without a buffer; shift hold at FF -0.26 ps with the AXI registers 54 ps after the core registers
+tile_route_ports,2026-12-19,tile,signoff,158.4,0.0,8.9,0,0,20892,98229,ports buffered and an SLVT delay line: slack electrical and clocks pass; flat shift hold at FF -9.1 ps on axi_rdata[3]
+tile_route_scan_out,2026-12-20,tile,signoff,164.3,0.0,4.4,0,0,19862,98161,scan_out given a 100 ps budget in func mode: slack electrical clocks and sdc pass; flat timing and clock checks pass at SS TT FF
+tile_route_final,2026-12-20,tile,signoff,118.9,0.0,10.2,0,0,18268,98047,network selects by index: slack electrical clocks and sdc pass; flat shift hold at FF -4.1 ps on axi_rdata[0]; ir 4.57% and levels open from the run before

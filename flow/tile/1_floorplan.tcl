@@ -93,7 +93,9 @@ if {[llength $srams] != 5} { error "floorplan: expected 5 schedule SRAMs, found 
 set sram_width [microns [[[lindex $srams 0] getMaster] getWidth]]
 set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
 set sram_step [on_grid [expr {$sram_width + $schedule_pin_channel}] $site_width]
-set sram_y [on_grid [expr {$core_margin + $macro_halo}] $row_height]
+# The SRAMs' M4 pins meet the router's tracks only with the origin on the M4 pitch (0.048 um), so
+# the row is placed on 2.16 um, the first step common to that pitch and the rows.
+set sram_y [on_grid [expr {$core_margin + $macro_halo}] 2.16]
 set west_x [on_grid [expr {$core_left + $schedule_corner_gap}] $site_width]
 # The east group stands flush with the core edge, which would otherwise leave a strip of rows too narrow to use
 set east_end [expr {floor(($core_right - $sram_width) / $site_width + 1e-6) * $site_width}]

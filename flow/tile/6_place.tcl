@@ -5,6 +5,9 @@ stage_begin 6_place
 
 load_stage 5_scan_stitch
 
+# Put a buffer on every port that switches, which sign-off requires wherever a port meets logic
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

@@ -33,3 +33,48 @@ set scan_chains 4
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# Clock trunk from the corner pin: north past the west SRAMs, east along the band at this
+# height, then up the vertical channel to the hub between the four cluster clock pins
+set clock_wire_layer M5
+set clock_trunk_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_height 100.0
+set clock_trunk_step 60.0
+
+# The top's register tree hangs on a tap at the foot of the vertical channel, behind a delay
+# line that brings its mean to the cluster registers' arrival, which is the pin's arrival plus
+# the latency in the cluster's timing view
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+# The delay line is SLVT like the rest of the tree, so that it scales alike from SS to FF
+set clock_delay_buffer BUFx4f_ASAP7_75t_SL
+set clock_delay_limit 16
+
+# Schedule SRAM clocks, early on the register tree for their input hold
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_clock_lead 150
+set macro_clock_pace 0.4
+set macro_clock_step 90
+
+# Repair behind the tree and on global routes
+set cts_setup_margin 15
+set cts_hold_margin 5
+set route_setup_margin 10
+set route_hold_margin 10
+
+# Detailed route, held to the signal layers under the mesh; fill of each threshold voltage's own implant
+set route_bottom_layer M2
+set route_top_layer M7
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
+# AXI clock gate, moved to an earlier tap when its registers trail the core registers by more than this
+set divider_gate u_clock_divider.u_clock_gate
+set divider_tolerance 15
