@@ -58,6 +58,7 @@
       "+test=corereset",
       "+test=phase",
       "+test=window",
+      "+test=stacks",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -314,6 +314,80 @@ package tile_bench_pkg;
       return operand_select(PROCESSORS + random_below(SOURCE_FORWARD - PROCESSORS), random_below(64));
     endfunction
 
+    // Stack sweep of 128 rows. Rows 0 to 63 fill every entry from the inbound
+    // link with the write enable set. Rows 64 to 127 read every entry of every
+    // stack once on each port and XOR the four values. Each sweep result
+    // either goes out on link_out in the next row or is written back with the
+    // enable set, so a bad read has a path to the link, and the results that
+    // go out are the steps that run with the enable clear.
+    function void generate_stack_program();
+      int order [OPERANDS][PROCESSORS][STACK_DEPTH];
+      program_rows = 2 * STACK_DEPTH;
+
+      // Shuffle the entries read by each port of each stack
+      foreach (order[k, q]) begin
+        for (int s = 0; s < STACK_DEPTH; s++)
+          order[k][q][s] = s;
+        for (int s = STACK_DEPTH - 1; s > 0; s--) begin
+          int other = random_below(s + 1);
+          int held = order[k][q][s];
+          order[k][q][s] = order[k][q][other];
+          order[k][q][other] = held;
+        end
+      end
+
+      for (int t = 0; t < program_rows; t++) begin
+        int shown [CLUSTERS * PROCESSORS];
+        bit shown_next [CLUSTERS][PROCESSORS];
+
+        // Pick the results that go out in the next row
+        foreach (shown[j])
+          shown[j] = j;
+        for (int j = CLUSTERS * PROCESSORS - 1; j > 0; j--) begin
+          int other = random_below(j + 1);
+          int held = shown[j];
+          shown[j] = shown[other];
+          shown[other] = held;
+        end
+        foreach (shown_next[c, p])
+          shown_next[c][p] = 1'b0;
+        for (int i = 0; i < LINK_WIDTH; i++) begin
+          shown_next[shown[i] / PROCESSORS][shown[i] % PROCESSORS] = 1'b1;
+          set_outbound((t + 1) % program_rows, i, {1'b0, 2'(shown[i] / PROCESSORS), 5'(shown[i] % PROCESSORS)});
+        end
+
+        for (int c = 0; c < CLUSTERS; c++)
+          for (int p = 0; p < PROCESSORS; p++) begin
+            bit [10:0] select [OPERANDS];
+            bit write_enable;
+            bit [15:0] truth_table;
+            if (t < STACK_DEPTH) begin
+              select[0] = operand_select(SOURCE_FORWARD, 32 + (p + t + c) % LANES);
+              select[1] = operand_select(SOURCE_FORWARD, (p + 1) % PROCESSORS);
+              select[2] = operand_select(PROCESSORS, 0);
+              select[3] = operand_select(PROCESSORS, 0);
+              truth_table = 16'h6666;
+              write_enable = 1'b1;
+            end else begin
+              int s = t - STACK_DEPTH;
+              for (int k = 0; k < OPERANDS; k++) begin
+                int q = (p + 4 * k + 1 + s) % PROCESSORS;
+                select[k] = operand_select(q, order[k][q][s]);
+              end
+              truth_table = 16'h6996;
+              write_enable = !shown_next[c][p];
+            end
+            set_instruction(c, p, t, {3'(random32()), write_enable, select[3], select[2], select[1], select[0],
+                                      truth_table});
+          end
+
+        // Feed every lane from the inbound link
+        for (int m = 0; m < CLUSTERS; m++)
+          for (int l = 0; l < LANES; l++)
+            program_schedule[m][t][8 * l +: 8] = 8'd128 + 8'(random_below(LINK_WIDTH));
+      end
+    endfunction
+
     function void set_outbound(int step, int link_bit, bit [7:0] code);
       if (link_bit < 16)
         program_schedule[link_bit / 4][step][96 + 8 * (link_bit % 4) +: 8] = code;

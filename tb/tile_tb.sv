@@ -233,6 +233,7 @@ module tile_tb;
       "corereset": test_core_reset();
       "phase": test_phase();
       "window": test_window();
+      "stacks": test_stacks();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

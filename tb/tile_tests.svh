@@ -129,6 +129,27 @@
     end
   endtask
 
+  // Merge single words into a row of one SRAM and read the whole row back.
+  // Every write follows an access to another row of the same SRAM, so a
+  // stale row address in the window engine shows up in the readback.
+  task automatic merge_row_words(bit [19:0] sram_base);
+    bit [3:0] strobes [5] = '{4'b0001, 4'b0110, 4'b1000, 4'b1011, 4'b1111};
+    int row = 64 + random_below(96);
+    int other_row = row + 1 + random_below(64);
+    bit [31:0] data;
+    for (int w = 0; w < 4; w++) begin
+      write_expect(sram_base + 20'(row) * 20'd16 + 20'(w) * 20'd4, random32(), 4'hF, OKAY);
+      write_expect(sram_base + 20'(other_row) * 20'd16 + 20'(w) * 20'd4, random32(), 4'hF, OKAY);
+    end
+    for (int n = 0; n < 5; n++) begin
+      int word = (n + random_below(4)) % 4;
+      write_expect(sram_base + 20'(row) * 20'd16 + 20'(word) * 20'd4, random32(), strobes[n], OKAY);
+      for (int v = 0; v < 4; v++)
+        read_expect(sram_base + 20'(row) * 20'd16 + 20'(v) * 20'd4, OKAY, data);
+      read_expect(sram_base + 20'(other_row) * 20'd16 + 20'(word) * 20'd4, OKAY, data);
+    end
+  endtask
+
   // Sustained back-to-back emulated cycles through every processor
   task automatic test_workload();
     int last = 15;
@@ -156,6 +177,18 @@
     $display("FIGURE lut_evals_per_cycle %0d", longint'(evaluations / real'(elapsed)));
     if (evaluations / real'(elapsed) < real'(CLUSTERS * PROCESSORS) - 0.01)
       fail("throughput below one LUT4 evaluation per processor and cycle");
+    expect_idle_status();
+    check_program_sample(16);
+  endtask
+
+  // Every stack entry written, cleared of its write enable and read on every port
+  task automatic test_stacks();
+    int cycles = 6;
+    bench.generate_stack_program();
+    load_program();
+    start_program(bench.program_rows - 1);
+    $display("tile_tb: stack sweep, %0d emulated cycles of %0d steps", cycles, bench.program_rows);
+    run_cycles(cycles);
     expect_idle_status();
     check_program_sample(16);
   endtask
@@ -263,6 +296,13 @@
       for (int v = 0; v < 4; v++)
         read_expect(schedule_address(m, 40, v), OKAY, data);
     end
+
+    $display("tile_tb: byte merges in every SRAM");
+    for (int c = 0; c < CLUSTERS; c++)
+      for (int j = 0; j < INSTRUCTION_SRAMS; j++)
+        merge_row_words(instruction_address(c, j, 0, 0));
+    for (int m = 0; m < SCHEDULE_SRAMS; m++)
+      merge_row_words(schedule_address(m, 0, 0));
 
     $display("tile_tb: held responses");
     write_expect(instruction_address(1, 1, 7, 0), random32(), 4'hF, OKAY, 5);
@@ -438,14 +478,34 @@
     @(posedge clk);
     #(period_ns * 0.3);
     rst_axi_n = 1'b0;
-    repeat (8) @(posedge clk);
+    repeat (6) @(posedge clk);
+
+    // Check the handshake outputs once three AXI cycles have passed
+    #(period_ns * 0.1);
+    if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
+      fail($sformatf("ready or valid high three AXI cycles into the AXI reset (aw %b w %b ar %b b %b r %b)",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+    repeat (2) @(posedge clk);
     #(period_ns * 0.6);
     rst_axi_n = 1'b1;
   endtask
 
   task automatic first_access_after_axi_reset(bit [19:0] address);
     axi_result_t outcome;
-    longint released = edge_number + 1;
+    longint released;
+
+    // Take any response at once, and fail on one for the aborted access
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    repeat (4) begin
+      axi_cycle();
+      if (sampled_bvalid || sampled_rvalid)
+        fail("response of the aborted access given after the AXI reset");
+    end
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+
+    released = edge_number + 1;
     axi_read(address, outcome);
     if (outcome.aborted || outcome.response != OKAY) begin
       fail($sformatf("first read after the AXI reset gave %s", response_name(outcome.response)));
@@ -498,6 +558,16 @@
       end
     join
     first_access_after_axi_reset(STATUS_ADDRESS);
+
+    $display("tile_tb: AXI reset during a STATUS read, response held");
+    fork
+      axi_read(STATUS_ADDRESS, outcome, 20);
+      begin
+        repeat (6) axi_cycle();
+        axi_reset_pulse();
+      end
+    join
+    first_access_after_axi_reset(LAST_STEP_ADDRESS);
 
     $display("tile_tb: AXI reset with the bus idle");
     axi_reset_pulse();
@@ -587,6 +657,19 @@
     start_program(last);
     run_cycles(3);
     check_program_sample(8);
+
+    $display("tile_tb: shortest core reset with steps in flight");
+    for (int n = 0; n < 3; n++) begin
+      start_program(last);
+      sync_budget = 6;
+      wait_cycles(17 + 7 * n);
+      pulse_core_reset(1);
+      sync_budget = 0;
+      wait_cycles(12);
+      check_all_registers();
+      start_program(last);
+      run_cycles(2, 1'b0);
+    end
   endtask
 
   // Wrong and glitching axi_phase cycles_final reset
