@@ -29,3 +29,24 @@ ci-cluster: cluster-ci cluster-check
 ci-tile: build/tile/6_place.def
 	$(MAKE) tile-check
 	$(SIGNOFF) run signoff/tile.toml --early build/tile/6_place.def
+
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command at
+# each level, and the own checks. Every step runs, and the target fails at the
+# end if any of them failed.
+SIGNOFF_STEPS := \
+  "$(MAKE) cluster-routed cluster-views" \
+  "$(MAKE) cluster-check cluster-own-checks cluster-own-checks-bad" \
+  "$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster" \
+  "$(MAKE) tile-routed" \
+  "$(MAKE) tile-check tile-check-routed tile-check-scan tile-flat-timing tile-flat-clock tile-flat-bad" \
+  "$(MAKE) checks" \
+  "$(SIGNOFF) run signoff/tile.toml --out build/signoff/tile"
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff step: $$step"; \
+	  sh -c "$$step" || { echo "signoff step failed: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
