@@ -26,7 +26,8 @@ ci-function:
 
 ci-cluster: cluster-ci cluster-check
 
-ci-tile: build/tile/6_place.def
+ci-tile:
+	$(MAKE) tile-placed
 	$(MAKE) tile-check
 	$(SIGNOFF) run signoff/tile.toml --early build/tile/6_place.def
 
