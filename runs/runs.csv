@@ -17,3 +17,4 @@ tile_route_first,2026-12-19,tile,signoff,,,-0.3,0,0,,,first tile timed by sign-o
 tile_route_ports,2026-12-19,tile,signoff,158.4,0.0,8.9,0,0,20892,98229,ports buffered and an SLVT delay line: slack electrical and clocks pass; flat shift hold at FF -9.1 ps on axi_rdata[3]
 tile_route_scan_out,2026-12-20,tile,signoff,164.3,0.0,4.4,0,0,19862,98161,scan_out given a 100 ps budget in func mode: slack electrical clocks and sdc pass; flat timing and clock checks pass at SS TT FF
 tile_route_final,2026-12-20,tile,signoff,118.9,0.0,10.2,0,0,18268,98047,network selects by index: slack electrical clocks and sdc pass; flat shift hold at FF -4.1 ps on axi_rdata[0]; ir 4.57% and levels open from the run before
+cluster_signoff_pass,2026-12-20,cluster,signoff,43.3,0.0,6.4,0,0,25918,14892,whole sign-off run: SIGNOFF PASS
