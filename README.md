@@ -12,9 +12,10 @@ to 256 cycles.
 
 ## Status
 
-Both levels are routed to GDS. The design is **not signed off**: every open
-item stands in `signoff/pending` with its figure, and the list below names
-them. The RTL is frozen at commit `3e8c6f1`; later RTL changes need a reason
+Both levels are routed to GDS. The cluster passes its whole sign-off run
+(SIGNOFF PASS, `runs/cluster_signoff.rst`). The tile, and so the design, is
+**not signed off**: every open item stands in `signoff/pending` with its
+figure, and the list below names them. The RTL is frozen at commit `3e8c6f1`; later RTL changes need a reason
 from a report, a review or a failing test.
 
 | Target | Limit | Measured | Source |
@@ -42,7 +43,8 @@ from a report, a review or a failing test.
 | Tile static IR drop | 2.0% | 4.57% VDD, 3.58% VSS | tile sign-off (open) |
 | Channels between clusters | 12 um | 11.98 um vertical, 7.29 um horizontal | tile floorplan check |
 
-Cluster figures come from commit `33dd76b`, tile figures from commit
+Cluster figures come from the layout of commit `33dd76b`, signed off at
+commit `c335d1d`, tile figures from commit
 `7404708`, and the bench figures from commit `be30263`.
 
 Open items:
