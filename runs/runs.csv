@@ -18,3 +18,6 @@ tile_route_ports,2026-12-19,tile,signoff,158.4,0.0,8.9,0,0,20892,98229,ports buf
 tile_route_scan_out,2026-12-20,tile,signoff,164.3,0.0,4.4,0,0,19862,98161,scan_out given a 100 ps budget in func mode: slack electrical clocks and sdc pass; flat timing and clock checks pass at SS TT FF
 tile_route_final,2026-12-20,tile,signoff,118.9,0.0,10.2,0,0,18268,98047,network selects by index: slack electrical clocks and sdc pass; flat shift hold at FF -4.1 ps on axi_rdata[0]; ir 4.57% and levels open from the run before
 cluster_signoff_pass,2026-12-20,cluster,signoff,43.3,0.0,6.4,0,0,25918,14892,whole sign-off run: SIGNOFF PASS
+tile_ir_mesh,2026-12-20,tile,signoff,142.7,0.0,8.8,0,0,,98128,east VDD strap on M9 with bumps over SRAM 4; M7 stacks at each cluster's middle; M8 and M9 straps 2.0 um; clusters at 54.3 mW: ir 1.95% VDD and 1.90% VSS (was 4.57% and 3.58% without the clusters); slack electrical clocks and sdc pass
+tile_flat_axi_hold,2026-12-20,tile,flat,,,7.4,,,,98128,AXI outputs held to a 45 ps margin in repair behind the tree and on global routes: flat timing passes at SS TT FF in both modes; shift hold at FF on axi_rdata[0] +20.6 ps (was -4.1)
+tile_signoff_whole,2026-12-20,tile,signoff,142.7,0.0,8.8,0,,,98128,whole run stopped in drc at 26 of 337 windows after 29 min: ir levels and 19 other checks pass; equiv and rtl open on the four rewired u_cluster_0/scan_in pins; gatesim mutants goals faults and record unjudged

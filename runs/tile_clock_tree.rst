@@ -100,6 +100,44 @@ hold in shift mode at FF by 4.1 ps on ``axi_rdata[0]``. The flat reference is
 the mean of every ``clk`` register, clusters included (325.7 ps at FF), and
 the AXI register arrives at 251.5 ps. The AXI clock gate is balanced against
 the top's core registers at SS, and the clusters' registers come later than
-those at FF. The tile's own sign-off, whose mean is the top's, passes. Moving
-the gate's balance to the flat mean, or giving the AXI outputs a hold margin
-in shift mode, has not been tried.
+those at FF. The tile's own sign-off, whose mean is the top's, passes.
+
+AXI output hold
+---------------
+
+The AXI outputs now carry a hold margin in the repair behind the tree and on
+the global routes. Before each hold repair the stage sets their minimum output
+delay to -45 ps against the ``axi_clk`` mean, so that repair adds delay after
+the AXI registers. The sign-off constraints are unchanged. Moving the AXI
+registers later instead would have shifted every path between the two
+domains.
+
+The margin was tried at three values. At 25 ps repair added little on these
+outputs, since the top's own timing already showed about that much, and flat hold still
+missed by 4.2 ps. At 70 ps it added about 160 hold buffers and left 55 ps of
+flat margin. At 45 ps::
+
+   flat timing shift ff: PASS hold WNS 7.4 ps at u_cluster_0/g_processor[3].u_processor.u_stack.g_row[45].entry$_DFFE_PP_/SI
+
+.. list-table:: Flat shift-mode hold at FF on the AXI outputs
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst AXI output
+     - -4.1 ps (``axi_rdata[0]``)
+     - +20.6 ps (``axi_rdata[0]``)
+   * - ``axi_rvalid``
+     - not recorded
+     - +21.6 ps
+   * - Worst flat hold in shift mode at FF
+     - -4.1 ps
+     - +7.4 ps (inside ``u_cluster_0``)
+   * - Hold buffers in the tile
+     - 406
+     - 514
+
+The hold buffer count also moved with the wider power straps of the same
+build (see the tile static drop record). Flat timing now passes at SS, TT and
+FF in both modes, and the flat clock check passes at every corner.

@@ -70,9 +70,13 @@ load_ff = 10
 
 # Feed points of the static drop: the chip's micro-bumps, modelled on the M9 straps of the tile mesh.
 # Each rail has a bump every 43.2 um in both directions (every second strap of its net), VSS offset
-# by 10.8 um in x and 21.6 um in y from VDD. A bump's 16 um pad covers its strap, so each bump feeds
-# three points along the strap, at its centre and 6 um to either side.
+# by 10.8 um in x and 21.6 um in y from VDD, so that the nearest bumps of the two rails stand 24 um
+# apart, centre to centre. A bump's 16 um pad covers its strap, so each bump feeds three points along
+# the strap, at its centre and 6 um to either side. The last column of each rail stands over schedule
+# SRAM 4 at the east core edge: VDD on the edge strap at x = 401.76 um, VSS at x = 396.36 um.
 [power]
+# Each cluster counts with its own power on its workload at TT, 54.3 mW.
+macro_mw.cluster = 54.3
 sources.VDD = [
   ["M9", 18.36, 15.6], ["M9", 18.36, 21.6], ["M9", 18.36, 27.6],
   ["M9", 18.36, 58.8], ["M9", 18.36, 64.8], ["M9", 18.36, 70.8],
@@ -155,6 +159,15 @@ sources.VDD = [
   ["M9", 363.96, 274.8], ["M9", 363.96, 280.8], ["M9", 363.96, 286.8],
   ["M9", 363.96, 318.0], ["M9", 363.96, 324.0], ["M9", 363.96, 330.0],
   ["M9", 363.96, 361.2], ["M9", 363.96, 367.2], ["M9", 363.96, 373.2],
+  ["M9", 401.76, 15.6], ["M9", 401.76, 21.6], ["M9", 401.76, 27.6],
+  ["M9", 401.76, 58.8], ["M9", 401.76, 64.8], ["M9", 401.76, 70.8],
+  ["M9", 401.76, 102.0], ["M9", 401.76, 108.0], ["M9", 401.76, 114.0],
+  ["M9", 401.76, 145.2], ["M9", 401.76, 151.2], ["M9", 401.76, 157.2],
+  ["M9", 401.76, 188.4], ["M9", 401.76, 194.4], ["M9", 401.76, 200.4],
+  ["M9", 401.76, 231.6], ["M9", 401.76, 237.6], ["M9", 401.76, 243.6],
+  ["M9", 401.76, 274.8], ["M9", 401.76, 280.8], ["M9", 401.76, 286.8],
+  ["M9", 401.76, 318.0], ["M9", 401.76, 324.0], ["M9", 401.76, 330.0],
+  ["M9", 401.76, 361.2], ["M9", 401.76, 367.2], ["M9", 401.76, 373.2],
 ]
 sources.VSS = [
   ["M9", 29.16, 37.2], ["M9", 29.16, 43.2], ["M9", 29.16, 49.2],
@@ -238,4 +251,13 @@ sources.VSS = [
   ["M9", 374.76, 296.4], ["M9", 374.76, 302.4], ["M9", 374.76, 308.4],
   ["M9", 374.76, 339.6], ["M9", 374.76, 345.6], ["M9", 374.76, 351.6],
   ["M9", 374.76, 382.8], ["M9", 374.76, 388.8], ["M9", 374.76, 394.8],
+  ["M9", 396.36, 37.2], ["M9", 396.36, 43.2], ["M9", 396.36, 49.2],
+  ["M9", 396.36, 80.4], ["M9", 396.36, 86.4], ["M9", 396.36, 92.4],
+  ["M9", 396.36, 123.6], ["M9", 396.36, 129.6], ["M9", 396.36, 135.6],
+  ["M9", 396.36, 166.8], ["M9", 396.36, 172.8], ["M9", 396.36, 178.8],
+  ["M9", 396.36, 210.0], ["M9", 396.36, 216.0], ["M9", 396.36, 222.0],
+  ["M9", 396.36, 253.2], ["M9", 396.36, 259.2], ["M9", 396.36, 265.2],
+  ["M9", 396.36, 296.4], ["M9", 396.36, 302.4], ["M9", 396.36, 308.4],
+  ["M9", 396.36, 339.6], ["M9", 396.36, 345.6], ["M9", 396.36, 351.6],
+  ["M9", 396.36, 382.8], ["M9", 396.36, 388.8], ["M9", 396.36, 394.8],
 ]

@@ -262,6 +262,9 @@ estimate_parasitics -placement
 report_corner_slack 7_cts_tree
 report_macro_hold $schedule_master 7_cts_tree
 
+# Hold the AXI outputs to their margin for the repair
+set_output_delay {*}[at_mean_arrival axi_clk] -min -$axi_output_hold_margin [get_ports $axi_output_ports]
+
 # Repair setup and hold at SS and FF
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin

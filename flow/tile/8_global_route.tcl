@@ -13,6 +13,9 @@ global_route -verbose -congestion_report_file $out_dir/reports/8_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack 8_global_route_first
 
+# Hold the AXI outputs to their margin for the repair
+set_output_delay {*}[at_mean_arrival axi_clk] -min -$axi_output_hold_margin [get_ports $axi_output_ports]
+
 # Repair on routed estimates, then route the changes
 global_route -start_incremental
 repair_design

@@ -21,8 +21,11 @@ set tap_distance 25
 
 # Tile power mesh
 set mesh_vertical_pitch 21.6
-set mesh_vertical_width 1.6
+set mesh_vertical_width 2.0
+set mesh_vertical_offset 5.4
+set mesh_horizontal_width 2.0
 set cluster_m7_width 0.544
+set cluster_middle_gap 0.6
 set band_strap_pitch 10.8
 set band_strap_width 0.12
 
@@ -64,6 +67,12 @@ set cts_setup_margin 15
 set cts_hold_margin 5
 set route_setup_margin 10
 set route_hold_margin 10
+
+# Hold margin of the AXI outputs, against their own clock's mean, in every repair behind the tree
+# In shift mode these ports are timed on clk against the mean of every register. Flat at FF that mean
+# is the cluster registers', some 75 ps after the AXI registers, which the top's own timing cannot see.
+set axi_output_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}
+set axi_output_hold_margin 45
 
 # Detailed route, held to the signal layers under the mesh; fill of each threshold voltage's own implant
 set route_bottom_layer M2
