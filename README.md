@@ -32,34 +32,45 @@ from a report, a review or a failing test.
 | Cluster static IR drop | 1.0% | 0.39% (2.7 mV) at the workload's 54.3 mW | cluster sign-off |
 | SLVT share, cluster / tile top | 35% | 4.4% / 5.4% | own check |
 | Cluster DRC and LVS | clean | clean | cluster sign-off |
-| Tile setup slack at SS, sign-off | 0 | +118.9 ps | tile sign-off timing checks |
-| Tile hold slack at FF, sign-off | 0 | +10.2 ps | tile sign-off timing checks |
+| Tile setup slack at SS, sign-off | 0 | +142.7 ps | tile sign-off timing checks |
+| Tile hold slack at FF, sign-off | 0 | +8.8 ps | tile sign-off timing checks |
 | Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | own flat timing |
-| Flat hold, shift, FF | 0 | -4.1 ps | own flat timing (open) |
-| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 499.1 / 398.0 / 347.2 ps | own flat clock check |
-| `axi_clk` insertion, SS | 714 ps | 448.2 ps | own flat clock check |
-| Skew across the tile, SS / TT / FF | 100 ps | 68.1 / 65.8 / 67.3 ps | own flat clock check |
-| Skew between cluster clock pins | 30 ps | 16.5 ps | own flat clock check |
-| Tile static IR drop | 2.0% | 4.57% VDD, 3.58% VSS | tile sign-off (open) |
+| Flat hold, shift, FF | 0 | +20.6 ps on the AXI outputs | own flat timing |
+| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 508.0 / 405.4 / 354.0 ps | own flat clock check |
+| `axi_clk` insertion, SS | 714 ps | 454.6 ps | own flat clock check |
+| Skew across the tile, SS / TT / FF | 100 ps | 69.6 / 67.5 / 69.0 ps | own flat clock check |
+| Skew between cluster clock pins | 30 ps | 18.0 ps | own flat clock check |
+| Tile static IR drop, clusters at 54.3 mW each | 2.0% | 1.95% VDD, 1.90% VSS | tile sign-off ir check |
 | Channels between clusters | 12 um | 11.98 um vertical, 7.29 um horizontal | tile floorplan check |
 
 Cluster figures come from the layout of commit `33dd76b`, signed off at
-commit `c335d1d`, tile figures from commit
-`7404708`, and the bench figures from commit `be30263`.
+commit `c335d1d`. Tile figures come from commit `4092e6f` (`runs/tile_ir.rst`,
+`runs/tile_signoff.rst`, and the flat timing and clock scripts run on that
+layout). The bench figures come from commit `be30263`.
 
 Open items:
 
-* Tile static IR drop is over its 2.0% share at the east schedule SRAM.
-* A flat shift-mode hold path at FF misses by 4.1 ps.
-* Equivalence at the tile sees the four cluster `scan_in` pins rewired by scan
-  stitching, and 69 registers are left undecided.
-* No whole sign-off run of the tile has finished on the final layout.
+* No whole sign-off run of the tile has finished. The last one, on commit
+  `4092e6f`, passed every check that reported except equivalence and the RTL
+  comparison. Its DRC read about one window a minute and was stopped at 26 of
+  337 windows after 29 minutes; gatesim had finished 167 runs without an error
+  but gave no verdict, and mutants, clocks, goals, faults and record were not
+  reached (`runs/tile_signoff.rst`).
+* Equivalence and the RTL comparison at the tile see the four
+  `u_cluster_0/scan_in` pins rewired by scan stitching (4 of 1,031 macro
+  inputs), which the configuration cannot list as inserted.
 * In the four-state simulator, a one-edge core reset right after a run that
   executed rows that were never loaded left `link_out` unknown in bits that
   the model called known. The bench now places that reset after a reset with
   the tile idle; the cause, in the model or the RTL, was not found.
-* Three mutants survive: two are not observable at the ports, and one stack
-  flop is not reached by the stack sweep's six emulated cycles.
+* Five mutants survive over the two draws: the sequencer's reset term in the
+  cycle-start count and the window request's data capture are not observable
+  at the ports; one stack flop stuck at 1 and one stack write enable stuck at
+  1 are not reached by the stack sweep's six emulated cycles; the AXI reset of
+  `axi_awready` needs a master that holds its valid signals through the
+  reset.
+* Repeated flow code between the cluster's and the tile's routing stages and
+  between the two session scripts in `flow/common` is not yet folded.
 
 ## Using the repository
 
