@@ -123,3 +123,13 @@ comma := ,
 CHECK_THREADS ?= 3
 SIM_RUN = $(SIM) sim --threads $(CHECK_THREADS) --seed 1 -f $(1) --top $(2)
 SIM_NETLIST_RUN = $(call SIM_RUN,$(1),$(2)) -nospecify
+
+# Installed tools that the build needs
+REQUIRED_TOOLS := make python3 gatesyn laypnr poppy eqcheck openroad signoff verilator klayout
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools: all found"
