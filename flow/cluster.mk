@@ -100,7 +100,7 @@ cluster-check-def:
 	DEF=$(DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-placed cluster-routed cluster-views cluster-check cluster-check-def \
-  cluster-ci cluster-eqcheck cluster-early cluster-picture cluster-clean
+  cluster-ci cluster-equivalence cluster-early cluster-picture cluster-clean
 
 cluster-synth: $(CLUSTER_DIR)/synth.v
 cluster-routed: $(CLUSTER_DIR)/final.gds
@@ -116,7 +116,7 @@ cluster-place: cluster-clean
 # What CI runs: synthesis and the flow through global placement, the
 # equivalence of that netlist, and the early sign-off on its DEF
 cluster-ci: $(CLUSTER_DIR)/5_scan_stitch.odb
-	$(MAKE) cluster-eqcheck cluster-early
+	$(MAKE) cluster-equivalence cluster-early
 
 cluster-early: $(CLUSTER_DIR)/5_scan_stitch.def
 	$(PIN) signoff run signoff/cluster.toml --early $(CLUSTER_DIR)/5_scan_stitch.def
@@ -125,7 +125,7 @@ cluster-clean:
 	rm -rf $(CLUSTER_DIR)
 
 # Equivalence of the stitched netlist with the RTL
-cluster-eqcheck: $(CLUSTER_DIR)/5_scan_stitch.odb
+cluster-equivalence: $(CLUSTER_DIR)/5_scan_stitch.odb
 	$(call eq_run,$(CLUSTER_DIR),cluster,$(CLUSTER_RTL),$(CLUSTER_DIR)/5_scan_stitch.functional.v)
 
 # Picture of the placed cluster
