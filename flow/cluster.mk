@@ -46,22 +46,22 @@ $(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/5_scan_stitch.odb flow/cluster/6_plac
 	$(call pnr_stage,flow/cluster/6_place.tcl,$(CLUSTER_DIR),6_place)
 
 # Clock tree, then setup and hold repair at SS and FF
-CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl flow/common/corners.tcl
+CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(CLUSTER_DIR)/7_cts.odb: $(CLUSTER_DIR)/6_place.odb flow/cluster/7_cts.tcl flow/common/clock_taps.tcl $(CLUSTER_CORNER_FLOW)
 	$(call pnr_stage,flow/cluster/7_cts.tcl,$(CLUSTER_DIR),7_cts)
 
 # Global route on M2 to M6, with repair on routed estimates
-$(CLUSTER_DIR)/8_global_route.odb: $(CLUSTER_DIR)/7_cts.odb flow/cluster/8_global_route.tcl $(CLUSTER_CORNER_FLOW)
-	$(call pnr_stage,flow/cluster/8_global_route.tcl,$(CLUSTER_DIR),8_global_route)
+$(CLUSTER_DIR)/8_global_route.odb: $(CLUSTER_DIR)/7_cts.odb flow/common/8_global_route.tcl flow/common/clock_taps.tcl $(CLUSTER_CORNER_FLOW)
+	$(call pnr_stage,flow/common/8_global_route.tcl,$(CLUSTER_DIR),8_global_route)
 
 # Fill and detailed route
-$(CLUSTER_DIR)/9_detail_route.odb: $(CLUSTER_DIR)/8_global_route.odb flow/cluster/9_detail_route.tcl $(CLUSTER_CORNER_FLOW)
-	$(call pnr_stage,flow/cluster/9_detail_route.tcl,$(CLUSTER_DIR),9_detail_route)
+$(CLUSTER_DIR)/9_detail_route.odb: $(CLUSTER_DIR)/8_global_route.odb flow/common/9_detail_route.tcl $(CLUSTER_CORNER_FLOW)
+	$(call pnr_stage,flow/common/9_detail_route.tcl,$(CLUSTER_DIR),9_detail_route)
 
 # Final database, DEF and netlist, and the extracted timing
-$(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/9_detail_route.odb flow/cluster/10_finish.tcl $(CLUSTER_CORNER_FLOW)
-	$(call pnr_stage,flow/cluster/10_finish.tcl,$(CLUSTER_DIR),10_finish)
+$(CLUSTER_DIR)/final.odb: $(CLUSTER_DIR)/9_detail_route.odb flow/common/10_finish.tcl flow/common/clock_taps.tcl $(CLUSTER_CORNER_FLOW)
+	$(call pnr_stage,flow/common/10_finish.tcl,$(CLUSTER_DIR),10_finish)
 
 $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v: $(CLUSTER_DIR)/final.odb ;
 

@@ -70,22 +70,22 @@ $(TILE_DIR)/6_place.odb: $(TILE_DIR)/5_scan_stitch.odb flow/tile/6_place.tcl
 	$(call pnr_stage,flow/tile/6_place.tcl,$(TILE_DIR),6_place)
 
 # Clock trunk and tree, then setup and hold repair at SS and FF
-TILE_CORNER_FLOW := flow/tile/settings.tcl flow/common/corners.tcl
+TILE_CORNER_FLOW := flow/tile/settings.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_place.odb flow/tile/7_cts.tcl flow/common/clock_taps.tcl $(TILE_CORNER_FLOW)
 	$(call pnr_stage,flow/tile/7_cts.tcl,$(TILE_DIR),7_cts)
 
 # Global route on M2 to M7, with repair on routed estimates
-$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_cts.odb flow/tile/8_global_route.tcl $(TILE_CORNER_FLOW)
-	$(call pnr_stage,flow/tile/8_global_route.tcl,$(TILE_DIR),8_global_route)
+$(TILE_DIR)/8_global_route.odb: $(TILE_DIR)/7_cts.odb flow/common/8_global_route.tcl flow/common/clock_taps.tcl $(TILE_CORNER_FLOW)
+	$(call pnr_stage,flow/common/8_global_route.tcl,$(TILE_DIR),8_global_route)
 
 # Fill and detailed route
-$(TILE_DIR)/9_detail_route.odb: $(TILE_DIR)/8_global_route.odb flow/tile/9_detail_route.tcl $(TILE_CORNER_FLOW)
-	$(call pnr_stage,flow/tile/9_detail_route.tcl,$(TILE_DIR),9_detail_route)
+$(TILE_DIR)/9_detail_route.odb: $(TILE_DIR)/8_global_route.odb flow/common/9_detail_route.tcl $(TILE_CORNER_FLOW)
+	$(call pnr_stage,flow/common/9_detail_route.tcl,$(TILE_DIR),9_detail_route)
 
 # Final database, DEF, netlist and parasitics
-$(TILE_DIR)/final.odb: $(TILE_DIR)/9_detail_route.odb flow/tile/10_finish.tcl $(TILE_CORNER_FLOW)
-	$(call pnr_stage,flow/tile/10_finish.tcl,$(TILE_DIR),10_finish)
+$(TILE_DIR)/final.odb: $(TILE_DIR)/9_detail_route.odb flow/common/10_finish.tcl flow/common/clock_taps.tcl $(TILE_CORNER_FLOW)
+	$(call pnr_stage,flow/common/10_finish.tcl,$(TILE_DIR),10_finish)
 
 $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb ;
 

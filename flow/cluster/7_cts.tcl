@@ -3,8 +3,8 @@
 source flow/cluster/settings.tcl
 source flow/common/corners.tcl
 source flow/common/clock_taps.tcl
-open_layout 6_place
-read_mode_constraints
+open_stage 6_place
+read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Estimate clock wires on the layer that carries the trunks
@@ -28,7 +28,7 @@ estimate_parasitics -placement
 
 # Time against the built tree: the port budgets now count from the mean register arrival
 set ::clock_tree_built 1
-read_mode_constraints
+read_constraints
 estimate_parasitics -placement
 report_corner_slack 7_cts_tree
 report_macro_hold $macro_master 7_cts_tree
@@ -46,12 +46,6 @@ check_placement -verbose
 
 # Report
 estimate_parasitics -placement
-report_corner_slack 7_cts
-count_hold_buffers 7_cts $macro_master
-report_macro_hold $macro_master 7_cts
-report_checks -path_delay max -corner slow -group_path_count 10 > $out_dir/reports/7_cts_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 10 > $out_dir/reports/7_cts_hold.txt
-report_clock_skew > $out_dir/reports/7_cts_skew.txt
+report_stage 7_cts
 report_clock_latency > $out_dir/reports/7_cts_latency.txt
-report_design_area
-save_layout 7_cts
+save_stage 7_cts

@@ -93,3 +93,10 @@ foreach flavour {R L SL} {
 
 # Kit cells the floorplan names
 set tap_master TAPCELL_ASAP7_75t_R
+
+# What the shared stages behind the tree take from the level: the SRAM whose input
+# hold they report, the repair's constraints beyond the SDC (none here), and the
+# cells the final netlist leaves out (taps and fill, which simulation has no models for)
+set sram_master $macro_master
+proc level_repair_constraints {} {}
+set netlist_removed_cells [concat $tap_master $fill_cells]

@@ -1,53 +1,7 @@
-# Two-corner stage session
+# Two-corner stage session, for the stages behind the clock tree
 
-# Read the technology, cells and macros
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-
-# Name the corners before any library is read, which the timer requires.
-# open.tcl reads one corner as it is sourced, so the stages behind the tree use this file.
-define_corners slow fast
-foreach lib $::env(LIBS_SS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LIBS_FF) {
-  read_liberty -corner fast $lib
-}
-
-set out_dir $::env(OUT_DIR)
-file mkdir $out_dir/reports
-
-# Start from the previous stage
-proc open_layout {previous} {
-  global out_dir
-  read_db $out_dir/$previous.odb
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_dont_use $::env(DONT_USE)
-}
-
-# Read the mode's constraints and fail on any that name nothing
-proc read_mode_constraints {{file ""}} {
-  if {$file eq ""} {
-    set file $::env(SDC)
-  }
-  sta::with_output_to_variable text { read_sdc $file }
-  puts -nonewline $text
-  set unmatched [regexp -all -line {not found} $text]
-  if {$unmatched > 0} {
-    error "constraints: $unmatched lines of $file match nothing"
-  }
-}
-
-# Save the database, a DEF for the open tools and the netlist
-proc save_layout {name} {
-  global out_dir
-  write_db $out_dir/$name.odb
-  write_def $out_dir/$name.def
-  write_verilog -remove_cells $::tap_master $out_dir/$name.v
-  puts "stage: wrote $out_dir/$name.odb, .def and .v"
-}
+set corner_libraries [dict create slow $::env(LIBS_SS) fast $::env(LIBS_FF)]
+source [file join [file dirname [info script]] open.tcl]
 
 # Worst setup and hold slack at each corner, one line a corner
 proc report_corner_slack {stage} {
@@ -62,4 +16,17 @@ proc report_corner_slack {stage} {
     puts $out $line
   }
   close $out
+}
+
+# The reports of a stage behind the tree: slack, hold cells, the SRAMs' input hold,
+# the ten worst paths each way, skew and area
+proc report_stage {stage} {
+  global out_dir
+  report_corner_slack $stage
+  count_hold_buffers $stage $::sram_master
+  report_macro_hold $::sram_master $stage
+  report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $out_dir/reports/${stage}_setup.txt
+  report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/reports/${stage}_hold.txt
+  report_clock_skew > $out_dir/reports/${stage}_skew.txt
+  report_design_area
 }

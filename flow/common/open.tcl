@@ -1,12 +1,24 @@
-# Stage session
+# Stage session: the technology, cells and macros, and the procedures every stage uses
 
 # Read the technology, cells and macros
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(CORNER_LIBS) {
-  read_liberty $lib
+
+# One corner, or the corners a session names in corner_libraries before it sources this
+# file (corners.tcl). The timer wants the corners named before any library is read.
+if {[info exists ::corner_libraries]} {
+  define_corners {*}[dict keys $::corner_libraries]
+  dict for {corner libs} $::corner_libraries {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+  }
 }
 
 set out_dir $::env(OUT_DIR)
@@ -38,10 +50,11 @@ proc read_constraints {{file ""}} {
   }
 }
 
-# Save the database and a DEF for the open tools
+# Save the database, a DEF for the open tools and the netlist without taps
 proc save_stage {name} {
   global out_dir
   write_db $out_dir/$name.odb
   write_def $out_dir/$name.def
-  puts "stage: wrote $out_dir/$name.odb and .def"
+  write_verilog -remove_cells $::tap_master $out_dir/$name.v
+  puts "stage: wrote $out_dir/$name.odb, .def and .v"
 }

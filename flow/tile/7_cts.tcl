@@ -3,8 +3,8 @@
 source flow/tile/settings.tcl
 source flow/common/corners.tcl
 source flow/common/clock_taps.tcl
-open_layout 6_place
-read_mode_constraints
+open_stage 6_place
+read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -257,13 +257,13 @@ estimate_parasitics -placement
 
 # Time against the built tree: the port budgets now count from the mean register arrival
 set ::clock_tree_built 1
-read_mode_constraints
+read_constraints
 estimate_parasitics -placement
 report_corner_slack 7_cts_tree
 report_macro_hold $schedule_master 7_cts_tree
 
-# Hold the AXI outputs to their margin for the repair
-set_output_delay {*}[at_mean_arrival axi_clk] -min -$axi_output_hold_margin [get_ports $axi_output_ports]
+# The level's own margins for the repair
+level_repair_constraints
 
 # Repair setup and hold at SS and FF
 repair_design
@@ -275,11 +275,5 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_balance final $target
-report_corner_slack 7_cts
-count_hold_buffers 7_cts $schedule_master
-report_macro_hold $schedule_master 7_cts
-report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 > $out_dir/reports/7_cts_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $out_dir/reports/7_cts_hold.txt
-report_clock_skew > $out_dir/reports/7_cts_skew.txt
-report_design_area
-save_layout 7_cts
+report_stage 7_cts
+save_stage 7_cts

@@ -87,3 +87,12 @@ foreach flavour {R L SL} {
 # AXI clock gate, moved to an earlier tap when its registers trail the core registers by more than this
 set divider_gate u_clock_divider.u_clock_gate
 set divider_tolerance 15
+
+# What the shared stages behind the tree take from the level: the SRAM whose input
+# hold they report, the repair's constraints beyond the SDC, and the cells the final
+# netlist leaves out
+set sram_master $schedule_master
+proc level_repair_constraints {} {
+    set_output_delay {*}[at_mean_arrival axi_clk] -min -$::axi_output_hold_margin [get_ports $::axi_output_ports]
+}
+set netlist_removed_cells $tap_master

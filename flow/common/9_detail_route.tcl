@@ -1,10 +1,10 @@
-# Tile detailed route
+# Fill and detailed route of either level
 
-source flow/tile/settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
 source flow/common/corners.tcl
-open_layout 8_global_route
+open_stage 8_global_route
 set ::clock_tree_built 1
-read_mode_constraints
+read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Fill the rows first, so that the router sees every cell
@@ -12,9 +12,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# Guides for this session, then the routes
+# Make this session's guides, then route in detail
 global_route
 detailed_route -output_drc $out_dir/reports/9_route_drc.rpt \
-    -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
+  -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -verbose 1
 
-save_layout 9_detail_route
+save_stage 9_detail_route

@@ -1,17 +1,20 @@
-# Cluster global route
+# Global route of either level, with repair on routed estimates
 
-source flow/cluster/settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
 source flow/common/corners.tcl
 source flow/common/clock_taps.tcl
-open_layout 7_cts
+open_stage 7_cts
 set ::clock_tree_built 1
-read_mode_constraints
+read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route on M2 to M6 and fail on overflow
+# Route on the level's signal layers and fail on overflow
 global_route -verbose -congestion_report_file $out_dir/reports/8_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slack 8_global_route_first
+
+# The level's own margins for the repair
+level_repair_constraints
 
 # Repair on routed estimates, then route the changes
 global_route -start_incremental
@@ -24,9 +27,5 @@ check_placement -verbose
 
 # Report
 estimate_parasitics -global_routing
-report_corner_slack 8_global_route
-count_hold_buffers 8_global_route $macro_master
-report_checks -path_delay max -corner slow -group_path_count 10 > $out_dir/reports/8_global_route_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 10 > $out_dir/reports/8_global_route_hold.txt
-report_design_area
-save_layout 8_global_route
+report_stage 8_global_route
+save_stage 8_global_route
