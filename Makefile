@@ -3,6 +3,13 @@
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
+# Sources whose content the build folder has seen keep the dates it saw them with,
+# so that a step is redone when its inputs' content changes, not their dates
+SOURCE_DATES := $(shell mkdir -p build && python3 scripts/source_dates.py --record build/source_dates.json)
+ifneq ($(.SHELLSTATUS),0)
+$(error source dates: scripts/source_dates.py failed)
+endif
+
 include tools/tools.mk
 include flow/cluster.mk
 -include flow/tile.mk
