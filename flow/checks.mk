@@ -41,9 +41,9 @@ $(CHECK_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py --kit $(CELL_MODEL_DIR) --output $@
 
 # Reset check on the RTL
-$(CHECKS_DIR)/reset_rtl/files.f: $(CHECK_RTL) $(CHECK_RTL_MODELS) tb/reset_check_tb.sv
+$(CHECKS_DIR)/reset_rtl/files.f: $(CHECK_RTL) $(CHECK_RTL_MODELS) tb/reset_check_tb.sv tb/tile_ports.svh
 	@mkdir -p $(dir $@)
-	printf '%s\n' $^ > $@
+	printf '%s\n' +incdir+tb $(filter-out %.svh,$^) > $@
 
 check-reset: $(CHECKS_DIR)/reset_rtl/files.f
 	$(require_sim)
@@ -59,20 +59,20 @@ check-reset-netlist: $(CHECK_CELLS)
 	$(require_sim)
 	@test -n "$(RESET_NETLISTS)" || { echo "reset check: set RESET_NETLISTS to the netlists to simulate"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/reset_netlist
-	printf '%s\n' $(RESET_NETLIST_RTL) $(RESET_NETLISTS) $(CHECK_CELLS) $(SRAM_MODEL) \
+	printf '%s\n' +incdir+tb $(RESET_NETLIST_RTL) $(RESET_NETLISTS) $(CHECK_CELLS) $(SRAM_MODEL) \
 	  tb/reset_check_tb.sv > $(CHECKS_DIR)/reset_netlist/files.f
 	$(call expect_pass,$(call SIM_NETLIST_RUN,$(CHECKS_DIR)/reset_netlist/files.f,reset_check_tb),$(CHECKS_DIR)/reset_netlist/sim.log,reset check)
 
 # Proves that the reset check sees an unknown handshake output: the AXI
 # slave's state register loses its reset, so axi_bvalid and axi_rvalid
 # must be reported unknown and the check must fail.
-$(CHECKS_DIR)/reset_damaged/files.f: $(CHECK_RTL) $(CHECK_RTL_MODELS) tb/reset_check_tb.sv \
+$(CHECKS_DIR)/reset_damaged/files.f: $(CHECK_RTL) $(CHECK_RTL_MODELS) tb/reset_check_tb.sv tb/tile_ports.svh \
   tests/cases/axi_state_no_reset.patch
 	rm -rf $(dir $@)
 	mkdir -p $(dir $@)
 	cp --parents $(CHECK_RTL) $(dir $@)
 	patch -s -p1 -d $(dir $@) < tests/cases/axi_state_no_reset.patch
-	printf '%s\n' $(addprefix $(dir $@),$(CHECK_RTL)) $(CHECK_RTL_MODELS) tb/reset_check_tb.sv > $@
+	printf '%s\n' +incdir+tb $(addprefix $(dir $@),$(CHECK_RTL)) $(CHECK_RTL_MODELS) tb/reset_check_tb.sv > $@
 
 check-reset-bad: $(CHECKS_DIR)/reset_damaged/files.f
 	$(require_sim)

@@ -46,7 +46,7 @@ $(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/5_scan_stitch.odb flow/cluster/6_plac
 	$(call pnr_stage,flow/cluster/6_place.tcl,$(CLUSTER_DIR),6_place)
 
 # Clock tree, then setup and hold repair at SS and FF
-CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl flow/common/corners.tcl flow/common/open.tcl
+CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(CLUSTER_DIR)/7_cts.odb: $(CLUSTER_DIR)/6_place.odb flow/cluster/7_cts.tcl flow/common/clock_taps.tcl $(CLUSTER_CORNER_FLOW)
 	$(call pnr_stage,flow/cluster/7_cts.tcl,$(CLUSTER_DIR),7_cts)

@@ -70,7 +70,7 @@ $(TILE_DIR)/6_place.odb: $(TILE_DIR)/5_scan_stitch.odb flow/tile/6_place.tcl
 	$(call pnr_stage,flow/tile/6_place.tcl,$(TILE_DIR),6_place)
 
 # Clock trunk and tree, then setup and hold repair at SS and FF
-TILE_CORNER_FLOW := flow/tile/settings.tcl flow/common/corners.tcl flow/common/open.tcl
+TILE_CORNER_FLOW := flow/tile/settings.tcl flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_place.odb flow/tile/7_cts.tcl flow/common/clock_taps.tcl $(TILE_CORNER_FLOW)
 	$(call pnr_stage,flow/tile/7_cts.tcl,$(TILE_DIR),7_cts)

@@ -38,10 +38,7 @@ foreach corner {slow fast} {
 }
 
 # Repair setup and hold at SS and FF
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
-detailed_placement
+repair_and_legalize $cts_setup_margin $cts_hold_margin
 check_placement -verbose
 
 # Report

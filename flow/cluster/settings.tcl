@@ -83,13 +83,8 @@ set route_hold_margin 10
 set route_bottom_layer M2
 set route_top_layer M6
 
-# Fill, each threshold voltage with its own implant
-set fill_cells {}
-foreach flavour {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
-}
+# Fill
+source flow/common/fill.tcl
 
 # Kit cells the floorplan names
 set tap_master TAPCELL_ASAP7_75t_R

@@ -18,10 +18,7 @@ level_repair_constraints
 
 # Repair on routed estimates, then route the changes
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
-detailed_placement
+repair_and_legalize $route_setup_margin $route_hold_margin
 global_route -end_incremental -congestion_report_file $out_dir/reports/8_congestion_incremental.rpt
 check_placement -verbose
 

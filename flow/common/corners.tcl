@@ -3,6 +3,14 @@
 set corner_libraries [dict create slow $::env(LIBS_SS) fast $::env(LIBS_FF)]
 source [file join [file dirname [info script]] open.tcl]
 
+# Repair slew and load, then setup and hold at both corners, and legalize the new cells
+proc repair_and_legalize {setup_margin hold_margin} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  detailed_placement
+}
+
 # Worst setup and hold slack at each corner, one line a corner
 proc report_corner_slack {stage} {
   global out_dir

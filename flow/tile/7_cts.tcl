@@ -266,10 +266,7 @@ report_macro_hold $schedule_master 7_cts_tree
 level_repair_constraints
 
 # Repair setup and hold at SS and FF
-repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
-detailed_placement
+repair_and_legalize $cts_setup_margin $cts_hold_margin
 check_placement -verbose
 
 # Report

@@ -74,15 +74,10 @@ set route_hold_margin 10
 set axi_output_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid axi_rdata[*] axi_rresp[*]}
 set axi_output_hold_margin 45
 
-# Detailed route, held to the signal layers under the mesh; fill of each threshold voltage's own implant
+# Detailed route, held to the signal layers under the mesh, and fill
 set route_bottom_layer M2
 set route_top_layer M7
-set fill_cells {}
-foreach flavour {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$flavour
-    }
-}
+source flow/common/fill.tcl
 
 # AXI clock gate, moved to an earlier tap when its registers trail the core registers by more than this
 set divider_gate u_clock_divider.u_clock_gate
