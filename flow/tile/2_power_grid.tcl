@@ -68,7 +68,9 @@ if {$core_left + $edge_offset + $mesh_vertical_width / 2 <= $core_right} {
 }
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.08
+# The stack from M5 to M8 lands M6 as tall as the M8 strap is wide (2.0 um), and the deck keeps
+# M6 under 0.64 um across its direction (M6.W.2): at most six rows of cuts keep it at 0.45 um.
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.08 -max_rows $m5_m8_max_rows
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
 
 # Clusters: via stacks from their M6 straps through M7 to the M8 straps above
@@ -97,7 +99,7 @@ define_pdn_grid -name srams -macro -cells $schedule_master -voltage_domains CORE
     -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo]
 add_pdn_stripe -grid srams -layer M5 -width $band_strap_width -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.08 -max_rows $m5_m8_max_rows
 
 pdngen
 

@@ -28,6 +28,7 @@ set cluster_m7_width 0.544
 set cluster_middle_gap 0.6
 set band_strap_pitch 10.8
 set band_strap_width 0.12
+set m5_m8_max_rows 6
 
 # Placement
 set place_density 0.60
