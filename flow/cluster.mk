@@ -89,7 +89,7 @@ $(CLUSTER_DIR)/views/cluster_%.lib: $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/view
 CLUSTER_VIEWS := $(foreach corner,ss tt ff,$(CLUSTER_DIR)/views/cluster_$(corner).lib)
 
 # Floorplan and scan targets on the placed cluster
-$(CLUSTER_DIR)/check.ok: $(CLUSTER_DIR)/6_place.def scripts/check_floorplan.tcl flow/cluster/settings.tcl
+$(CLUSTER_DIR)/check.ok: $(CLUSTER_DIR)/6_place.def scripts/check_floorplan.tcl scripts/read_layout.tcl flow/cluster/settings.tcl
 	DEF=$(CLUSTER_DIR)/6_place.def $(OPENROAD) scripts/check_floorplan.tcl
 	touch $@
 

@@ -112,12 +112,12 @@ tile-check-scan: $(TILE_DIR)/6_place.v $(TILE_DIR)/reports/scan_chains.txt
 	  SCAN_REPORT=$(TILE_DIR)/reports/scan_chains.txt PIN_CPUS=$(TILE_CPUS)
 
 # Floorplan targets on the placed tile
-$(TILE_DIR)/check.ok: $(TILE_DIR)/6_place.def scripts/check_tile_floorplan.tcl flow/tile/settings.tcl
+$(TILE_DIR)/check.ok: $(TILE_DIR)/6_place.def scripts/check_tile_floorplan.tcl scripts/read_layout.tcl flow/tile/settings.tcl
 	$(call expect_pass,DEF=$< $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_DIR)/logs/check.log,tile floorplan)
 	touch $@
 
 # The same floorplan check on the routed tile
-$(TILE_DIR)/check_routed.ok: $(TILE_DIR)/final.def scripts/check_tile_floorplan.tcl flow/tile/settings.tcl
+$(TILE_DIR)/check_routed.ok: $(TILE_DIR)/final.def scripts/check_tile_floorplan.tcl scripts/read_layout.tcl flow/tile/settings.tcl
 	$(call expect_pass,DEF=$< $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_DIR)/logs/check_routed.log,tile floorplan)
 	touch $@
 
@@ -128,7 +128,7 @@ $(TILE_DIR)/damaged/6_place.def: $(TILE_DIR)/6_place.def
 	sed -E -e '/^ *- u_cluster_1 cluster /s/\) FN/) N/' \
 	  -e '/^ *- link_in\[0\] \+ NET/,/;/s/PLACED \( [0-9]+ [0-9]+ \)/PLACED ( 40000 12 )/' $< > $@
 
-$(TILE_DIR)/check_bad.ok: $(TILE_DIR)/damaged/6_place.def scripts/check_tile_floorplan.tcl
+$(TILE_DIR)/check_bad.ok: $(TILE_DIR)/damaged/6_place.def scripts/check_tile_floorplan.tcl scripts/read_layout.tcl
 	$(call expect_fail,DEF=$< $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_DIR)/logs/check_bad.log,tile floorplan,FAIL u_cluster_1 stands R0)
 	@grep -q "FAIL .*link_in\[0\] (south, not west)" $(TILE_DIR)/logs/check_bad.log || { echo "tile floorplan: the moved link_in[0] went unseen"; exit 1; }
 	touch $@

@@ -13,15 +13,7 @@ proc verdict {ok text} {
 }
 
 # Read the layout
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(DEF)
-set block [ord::get_db_block]
-proc um {value} {
-  ord::dbu_to_microns $value
-}
+source scripts/read_layout.tcl
 set core [$block getCoreArea]
 set die [$block getDieArea]
 

@@ -16,15 +16,7 @@ proc verdict {ok text} {
 
 # Read the layout
 puts "tile floorplan: reading $::env(DEF)"
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(DEF)
-set block [ord::get_db_block]
-proc um {value} {
-  ord::dbu_to_microns $value
-}
+source scripts/read_layout.tcl
 set die [$block getDieArea]
 set die_x1 [um [$die xMin]]
 set die_y1 [um [$die yMin]]

@@ -1,17 +1,9 @@
 # Utilization check
 
 source flow/cluster/settings.tcl
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $::env(DEF)
-set block [ord::get_db_block]
+source scripts/read_layout.tcl
 set limit $::env(MAX_UTILIZATION)
 
-proc um {value} {
-  ord::dbu_to_microns $value
-}
 proc area {box} {
   expr {[um [$box dx]] * [um [$box dy]]}
 }
