@@ -84,10 +84,8 @@ package tile_model_pkg;
         schedule_known[m][r] = '0;
     endfunction
 
-    // Apply a window write as read-modify-write of one word
-    function void write_word(location_t location, bit [31:0] data, bit [3:0] strobe);
-      bit [127:0] row;
-      bit [ROW_BYTES-1:0] known;
+    // The row of a window location and which of its bytes are known
+    function void fetch_row(location_t location, output bit [127:0] row, output bit [ROW_BYTES-1:0] known);
       if (location.region == REGION_INSTRUCTION) begin
         row = instruction[location.cluster][location.sram][location.row];
         known = instruction_known[location.cluster][location.sram][location.row];
@@ -95,6 +93,13 @@ package tile_model_pkg;
         row = schedule[location.sram][location.row];
         known = schedule_known[location.sram][location.row];
       end
+    endfunction
+
+    // Apply a window write as read-modify-write of one word
+    function void write_word(location_t location, bit [31:0] data, bit [3:0] strobe);
+      bit [127:0] row;
+      bit [ROW_BYTES-1:0] known;
+      fetch_row(location, row, known);
       row[32*location.word +: 32] = merge_bytes(row[32*location.word +: 32], data, strobe);
       for (int b = 0; b < 4; b++)
         if (strobe[b])
@@ -119,13 +124,7 @@ package tile_model_pkg;
     function void read_word(location_t location, output bit [31:0] value, output bit [31:0] known_bits);
       bit [127:0] row;
       bit [ROW_BYTES-1:0] known;
-      if (location.region == REGION_INSTRUCTION) begin
-        row = instruction[location.cluster][location.sram][location.row];
-        known = instruction_known[location.cluster][location.sram][location.row];
-      end else begin
-        row = schedule[location.sram][location.row];
-        known = schedule_known[location.sram][location.row];
-      end
+      fetch_row(location, row, known);
       value = row[32*location.word +: 32];
       for (int b = 0; b < 4; b++)
         known_bits[8*b +: 8] = {8{known[4*location.word + b]}};
