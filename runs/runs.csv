@@ -21,3 +21,6 @@ cluster_signoff_pass,2026-12-20,cluster,signoff,43.3,0.0,6.4,0,0,25918,14892,who
 tile_ir_mesh,2026-12-20,tile,signoff,142.7,0.0,8.8,0,0,,98128,east VDD strap on M9 with bumps over SRAM 4; M7 stacks at each cluster's middle; M8 and M9 straps 2.0 um; clusters at 54.3 mW: ir 1.95% VDD and 1.90% VSS (was 4.57% and 3.58% without the clusters); slack electrical clocks and sdc pass
 tile_flat_axi_hold,2026-12-20,tile,flat,,,7.4,,,,98128,AXI outputs held to a 45 ps margin in repair behind the tree and on global routes: flat timing passes at SS TT FF in both modes; shift hold at FF on axi_rdata[0] +20.6 ps (was -4.1)
 tile_signoff_whole,2026-12-20,tile,signoff,142.7,0.0,8.8,0,,,98128,whole run stopped in drc at 26 of 337 windows after 29 min: ir levels and 19 other checks pass; equiv and rtl open on the four rewired u_cluster_0/scan_in pins; gatesim mutants goals faults and record unjudged
+tile_drc_first,2026-12-20,tile,signoff,142.7,0.0,8.8,0,623,,98128,first whole tile drc (337 of 1681 windows): M6.W.2 617 in the M5 to M8 power stacks and V7.M7.EN.1 6 at band strap ends; 139776 stock markers not judged
+clean_signoff_1,2026-12-20,both,signoff,142.7,0.0,8.8,0,623,,98128,make signoff from a clean checkout of 0e1dc75: cluster SIGNOFF PASS (28 checks); tile SIGNOFF FAIL on drc (the same 623 markers) and record (no tile row yet); equiv and rtl open on the pending rows; 26 checks pass incl. gatesim and mutants
+tile_grid_max_rows,2026-12-20,tile,signoff,149.8,0.0,6.2,0,0,,,M5 to M8 power stacks held to six rows of cuts: drc passes; ir 1.95% VDD 1.90% VSS unchanged

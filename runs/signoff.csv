@@ -12,3 +12,17 @@ cluster,setup_slack_ns,0.043262
 cluster,synth_cells,20017
 cluster,timed_endpoints,19486
 cluster,wire_length_um,376657
+tile,bench_lut_evals_per_cycle,64
+tile,cell_area_um2,2147.85
+tile,core_area_um2,116785
+tile,die_area_um2,165999
+tile,excepted_endpoints,8
+tile,exceptions,12
+tile,hold_slack_ns,0.006248
+tile,max_delays_ns,1.111
+tile,period_ns,1.111
+tile,power_mw,251.706
+tile,setup_slack_ns,0.149769
+tile,synth_cells,9849
+tile,timed_endpoints,6906
+tile,wire_length_um,367265
