@@ -83,8 +83,8 @@ $(CLUSTER_DIR)/views/cluster_ss.lib: export CORNER_LIBS := $(SS_LIBS)
 $(CLUSTER_DIR)/views/cluster_tt.lib: export CORNER_LIBS := $(TT_LIBS)
 $(CLUSTER_DIR)/views/cluster_ff.lib: export CORNER_LIBS := $(FF_LIBS)
 $(CLUSTER_DIR)/views/cluster_%.lib: export VIEW_CORNER = $(patsubst cluster_%.lib,%,$(notdir $@))
-$(CLUSTER_DIR)/views/cluster_%.lib: $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/views/cluster.views.sdc flow/cluster/views.tcl
-	$(call pnr_stage,flow/cluster/views.tcl,$(CLUSTER_DIR),views_$*)
+$(CLUSTER_DIR)/views/cluster_%.lib: $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/views/cluster.views.sdc flow/common/views.tcl
+	$(call pnr_stage,flow/common/views.tcl,$(CLUSTER_DIR),views_$*)
 
 CLUSTER_VIEWS := $(foreach corner,ss tt ff,$(CLUSTER_DIR)/views/cluster_$(corner).lib)
 

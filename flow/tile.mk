@@ -103,6 +103,22 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_CLUSTER_GDS) scripts/merge_g
 	python3 scripts/fold_cell_copies.py $(TILE_DIR)/merged.gds --output $@
 	rm $(TILE_DIR)/merged.gds
 
+# Abstract and timing views of the routed tile for the chip, one corner a session, from
+# constraints without the ports' driving cell, as the cluster's views are made
+$(TILE_DIR)/views/tile.views.sdc: $(TILE_SDC)
+	@mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
+
+$(TILE_DIR)/views/tile_ss.lib: export CORNER_LIBS := $(SS_LIBS) $(TILE_CLUSTER_LIB)
+$(TILE_DIR)/views/tile_tt.lib: export CORNER_LIBS := $(TT_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_tt.lib
+$(TILE_DIR)/views/tile_ff.lib: export CORNER_LIBS := $(FF_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_ff.lib
+$(TILE_DIR)/views/tile_%.lib: export VIEW_CORNER = $(patsubst tile_%.lib,%,$(notdir $@))
+$(TILE_DIR)/views/tile_%.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/views/tile.views.sdc flow/common/views.tcl
+	$(call pnr_stage,flow/common/views.tcl,$(TILE_DIR),views_$*)
+
+TILE_VIEWS := $(foreach corner,ss tt ff,$(TILE_DIR)/views/tile_$(corner).lib)
+$(TILE_DIR)/views/tile.lef: $(TILE_DIR)/views/tile_ss.lib ;
+
 $(TILE_DIR)/%.def: $(TILE_DIR)/%.odb ;
 $(TILE_DIR)/6_place.v $(TILE_DIR)/reports/scan_chains.txt: $(TILE_DIR)/6_place.odb ;
 
@@ -137,7 +153,7 @@ $(TILE_DIR)/check_bad.ok: $(TILE_DIR)/damaged/6_place.def scripts/check_tile_flo
 $(TILE_DIR)/reports/6_place.png: $(TILE_DIR)/6_place.def flow/tile/picture.tcl
 	DEF=$< PICTURE=$@ $(OPENROAD) flow/tile/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
 
-.PHONY: tile-cluster-views tile-synth tile-floorplan tile-placed tile-routed tile-check tile-check-routed tile-check-bad tile-check-scan tile-picture tile-clean
+.PHONY: tile-cluster-views tile-synth tile-floorplan tile-placed tile-routed tile-views tile-check tile-check-routed tile-check-bad tile-check-scan tile-picture tile-clean
 
 # The views are brought up to date first, since make works the prerequisites in order
 tile-synth: tile-cluster-views $(TILE_DIR)/synth.v
@@ -148,6 +164,7 @@ tile-check-routed: $(TILE_DIR)/check_routed.ok
 tile-check-bad: $(TILE_DIR)/check_bad.ok
 tile-picture: $(TILE_DIR)/reports/6_place.png
 tile-routed: $(TILE_DIR)/final.gds
+tile-views: $(TILE_VIEWS)
 
 tile-clean:
 	rm -rf $(TILE_DIR)
