@@ -17,6 +17,9 @@ Hand-off views
    * - Tile GDS, DEF, netlist, SPEF
      - ``make tile-routed``
      - ``build/tile/final.*``
+   * - Tile abstract (LEF) and Liberty at SS, TT and FF
+     - ``make tile-views``
+     - ``build/tile/views/``
    * - Cluster GDS, DEF, netlist, SPEF
      - ``make cluster-routed``
      - ``build/cluster/final.*``
@@ -27,9 +30,11 @@ Hand-off views
      - committed
      - ``constraints/tile.func.sdc``, ``constraints/tile.shift.sdc``
 
-Each Liberty view is written in a session with only its own corner loaded, and
-from constraints without the driving cell of the clock port, because the slow
-corner's clock to output would otherwise hide hold misses at the next level.
+Each Liberty view, the tile's and the cluster's, is written in a session with
+only its own corner loaded, and from constraints without the ports' driving
+cell, because the slow corner's clock to output would otherwise hide hold
+misses at the next level, and the driving cell would be counted twice. The
+tile's views time the clusters through the cluster's own Liberty views.
 
 Chip obligations
 ----------------

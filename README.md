@@ -80,6 +80,7 @@ Open items:
 | `make signoff` | Both levels from RTL to GDS, the sign-off command at each level, and the own checks |
 | `make cluster-routed cluster-views` | The cluster to GDS and its hand-off views |
 | `make tile-routed` | The tile to GDS |
+| `make tile-views` | The tile's abstract and its Liberty at SS, TT and FF, for the chip |
 | `make checks` | Reset and scan shift simulations, with their failure demonstrations |
 
 The build writes to `build/`, which you may point at a cache folder with a
