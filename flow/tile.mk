@@ -149,11 +149,15 @@ $(TILE_DIR)/check_bad.ok: $(TILE_DIR)/damaged/6_place.def scripts/check_tile_flo
 	@grep -q "FAIL .*link_in\[0\] (south, not west)" $(TILE_DIR)/logs/check_bad.log || { echo "tile floorplan: the moved link_in[0] went unseen"; exit 1; }
 	touch $@
 
-# Picture of the placed tile
-$(TILE_DIR)/reports/6_place.png: $(TILE_DIR)/6_place.def flow/tile/picture.tcl
-	DEF=$< PICTURE=$@ $(OPENROAD) flow/tile/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+# Pictures of the placed and the routed tile; the README shows the routed one, copied to
+# doc/images/tile.png by make tile-picture-readme
+$(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/tile/picture.tcl
+	DEF=$< PICTURE=$@ $(OPENROAD) flow/tile/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
 
-.PHONY: tile-cluster-views tile-synth tile-floorplan tile-placed tile-routed tile-views tile-check tile-check-routed tile-check-bad tile-check-scan tile-picture tile-clean
+tile-picture-readme: $(TILE_DIR)/reports/final.png
+	cp $< doc/images/tile.png
+
+.PHONY: tile-cluster-views tile-synth tile-floorplan tile-placed tile-routed tile-views tile-check tile-check-routed tile-check-bad tile-check-scan tile-picture tile-picture-readme tile-clean
 
 # The views are brought up to date first, since make works the prerequisites in order
 tile-synth: tile-cluster-views $(TILE_DIR)/synth.v
