@@ -46,7 +46,7 @@ SIGNOFF_STEPS := \
   "$(MAKE) cluster-check cluster-own-checks cluster-own-checks-bad" \
   "$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster" \
   "$(MAKE) tile-routed tile-views" \
-  "$(MAKE) tile-check tile-check-routed tile-check-scan tile-flat-timing tile-flat-clock tile-flat-bad" \
+  "$(MAKE) tile-check tile-check-routed tile-check-scan tile-vt-share tile-flat-timing tile-flat-clock tile-flat-bad" \
   "$(MAKE) checks" \
   "$(SIGNOFF) run signoff/tile.toml --out build/signoff/tile"
 

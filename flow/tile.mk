@@ -244,3 +244,18 @@ tile-flat-bad: $(TILE_FLAT_INPUTS)
 	[ $$status -eq 0 ] && echo "flat checks: each failed on its damaged input"; exit $$status
 
 .PHONY: tile-flat-timing tile-flat-clock tile-flat-bad
+
+# SLVT share of the tile's own cells (the clusters count in their own check), and the
+# same check on the netlist with every RVT cell made SLVT, which it must fail
+TILE_MAX_SLVT_PCT ?= 35
+TILE_CHECK_DIR := $(TILE_DIR)/own_checks
+tile_vt_share = python3 scripts/check_vt_share.py $(1) --max-pct $(TILE_MAX_SLVT_PCT)
+
+tile-vt-share: $(TILE_DIR)/final.v
+	@mkdir -p $(TILE_CHECK_DIR)
+	@$(call own_check,$(call tile_vt_share,$(TILE_DIR)/final.v),$(TILE_CHECK_DIR)/vt_share.log)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_DIR)/final.v > $(TILE_CHECK_DIR)/slvt.v
+	@$(call own_check_bad,$(call tile_vt_share,$(TILE_CHECK_DIR)/slvt.v),$(TILE_CHECK_DIR)/vt_share_bad.log)
+	@echo "tile vt share: failed on its damaged input"
+
+.PHONY: tile-vt-share
