@@ -24,3 +24,4 @@ tile_signoff_whole,2026-12-20,tile,signoff,142.7,0.0,8.8,0,,,98128,whole run sto
 tile_drc_first,2026-12-20,tile,signoff,142.7,0.0,8.8,0,623,,98128,first whole tile drc (337 of 1681 windows): M6.W.2 617 in the M5 to M8 power stacks and V7.M7.EN.1 6 at band strap ends; 139776 stock markers not judged
 clean_signoff_1,2026-12-20,both,signoff,142.7,0.0,8.8,0,623,,98128,make signoff from a clean checkout of 0e1dc75: cluster SIGNOFF PASS (28 checks); tile SIGNOFF FAIL on drc (the same 623 markers) and record (no tile row yet); equiv and rtl open on the pending rows; 26 checks pass incl. gatesim and mutants
 tile_grid_max_rows,2026-12-20,tile,signoff,149.8,0.0,6.2,0,0,,,M5 to M8 power stacks held to six rows of cuts: drc passes; ir 1.95% VDD 1.90% VSS unchanged
+clean_signoff_2,2026-12-20,both,signoff,149.8,0.0,6.2,0,0,18607,,make signoff from a clean checkout of aa4bd92 in 77 min: cluster SIGNOFF PASS (28 checks); tile SIGNOFF OPEN (28 passed; equiv and rtl open on the four rewired u_cluster_0/scan_in pins); own checks pass and fail on their damaged inputs

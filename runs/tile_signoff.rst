@@ -1,47 +1,80 @@
 Tile whole sign-off
 ===================
 
-One whole run was made on the layout with the new power grid and the AXI
-output hold margin (see the tile static drop and tile clock tree records),
-after the cluster's own whole run had passed on its current GDS. It was stopped
-after 29 minutes, in drc, which had read 26 of its 337 windows. At that rate
-drc alone would have taken some six hours.
+Three whole runs of the tile were made. The first, on the layout of commit
+``4092e6f``, was stopped in drc after 29 minutes; every check that had
+reported passed except equiv and rtl, which stand in the pending list.
 
-Every check that reported before the stop passed, except equiv and rtl on the
-four cluster ``scan_in`` pins that scan stitching rewires. Those two stay in
-the pending list::
+The second and third were the tile's step of ``make signoff`` from a clean
+checkout, which builds both levels from RTL to GDS, runs the sign-off command
+on the cluster and then on the tile, and runs the own checks between them
+(the figures of both levels are in ``runs.csv``).
 
-   OPEN  equiv   5 of 6 items passed: 4 of 1031 macro inputs differ from the synthesised netlist: u_cluster_0/scan_in[0], ...
-   FAIL  rtl     5 of 7 items passed: nothing fails under the pending row tile:rtl:registers: remove the row
-   PASS  ir      2 of 2 items passed
+``make signoff`` on commit ``0e1dc75``
+   Cluster: SIGNOFF PASS, 28 checks. Tile: SIGNOFF FAIL, 26 checks passed,
+   gatesim and mutants among them; drc failed on M6.W.2 (617) and
+   V7.M7.EN.1 (6) in the power via stacks (see the tile DRC record), and
+   record failed because ``runs/signoff.csv`` held no tile row yet; equiv and
+   rtl open on their pending rows.
 
-The 69 undecided registers are gone from the rtl check, so their pending row
-is removed. The levels check, run on its own after the stop, passes now that
-the cluster's whole run has judged its GDS, and its row is removed too.
+``make signoff`` on commit ``aa4bd92``
+   With the via stacks held to six rows of cuts and the tile's figures
+   recorded. The whole command took 77 minutes on eight cores: both levels
+   to GDS in about 4 minutes, the cluster's sign-off 24, the own checks 4
+   and the tile's sign-off 46, most of it drc. Cluster: SIGNOFF PASS, 28
+   checks, its figures equal to the earlier record (the cluster's layout is
+   the same to the byte). Tile::
 
-.. list-table:: Whole run, stopped in drc
-   :header-rows: 1
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 58 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  placement    4 of 4 items passed, 93 s
+   PASS  parasitics   3 of 3 items passed, 188 s
+   PASS  electrical   13 of 13 items passed, 189 s
+   PASS  slack        36 of 36 items passed, 190 s
+   PASS  corners      11 of 11 items passed, 192 s
+   PASS  crossings    3 of 3 items passed, 192 s
+   OPEN  equiv        5 of 6 items passed, 203 s
+   PASS  grid         7 of 7 items passed, 256 s
+   PASS  clocks       13 of 13 items passed, 413 s
+   PASS  constrained  19 of 19 items passed, 417 s
+   PASS  exceptions   3 of 3 items passed, 425 s
+   PASS  bench        14 of 14 items passed, 425 s
+   PASS  sdc          20 of 20 items passed, 444 s
+   PASS  macros       11 of 11 items passed, 455 s
+   PASS  coverage     3 of 3 items passed, 466 s
+   OPEN  rtl          5 of 6 items passed, 471 s
+   PASS  gatesim      22 of 22 items passed, 573 s
+   PASS  power        3 of 3 items passed, 600 s
+   PASS  lvs          7 of 7 items passed, 774 s
+   PASS  routing      5 of 5 items passed, 890 s
+   PASS  ir           2 of 2 items passed, 1062 s
+   PASS  mutants      2 of 2 items passed, 1716 s
+   PASS  drc          3 of 3 items passed, 2763 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF OPEN tile (not signed off): 28 passed; open: equiv, rtl; not applicable: frozen, antenna, rebuilt, faults
 
-   * - Check
-     - Result
-   * - lock, size, structure, placement, design, grid, electrical, parasitics, slack, corners, lvs, crossings, constrained, exceptions, sdc, coverage, bench, routing, macros, power, ir
-     - pass
-   * - equiv
-     - open, the four ``scan_in`` pins (pending)
-   * - rtl
-     - fail on the stale registers row only, now removed; the ``scan_in`` pins are pending
-   * - levels (run alone)
-     - pass once its pending row is removed
-   * - drc
-     - stopped at 26 of 337 windows
-   * - gatesim
-     - no verdict; 80 runs on the final netlist and 87 on the synthesised one had ended, none with an error
-   * - mutants, clocks, goals, faults, record
-     - no verdict
+The two open checks fail only on the four rewired ``u_cluster_0/scan_in``
+pins, whose rows in ``signoff/pending`` now begin with ``tool:`` (the
+configuration can name inserted ports only, and the plan's chain order rewires
+a macro input); the scan shift check, which shifts through every chain across
+those pins, stands in. A run of equiv and rtl alone on the same build read the
+new rows.
 
-Sign-off's timing on this layout, from a run of its own: setup +142.7 ps
-(func, SS, ``u_cluster_1/result_out[6]`` to ``u_network.lanes[44]``), hold
-+8.8 ps (FF, ``u_core_access.load_read[1]`` to ``u_cluster_1/load_read``),
-clock skew 22.5 ps and port skew 14.2 ps. The clocks check passed there.
+Figures of the tile from that run: setup +149.8 ps (func, SS), hold +6.2 ps
+(shift, FF) and +12.0 ps (func, FF), clock skew 16.6 ps, port skew 9.2 ps,
+static drop 1.95% (13.6 mV), 251.7 mW with the clusters at 54.3 mW each,
+0 drc violations in 337 of 1,681 windows (115,818 markers in rules that stock
+blocks break too), 28 of 30 mutants and 17 of 20 in control logic, lines
+97.4% and branches 96.8%.
 
-Not checked on this layout: drc, gatesim, mutants, goals, faults and record.
+Not checked: the drc windows that the deck did not draw (no other seed was
+run); faults, since the configuration lists none; antenna, since the kit has
+no antenna rules.

@@ -10,18 +10,24 @@ to 256 cycles.
 
 ![Routed tile](doc/images/tile.png)
 
+The routed tile of commit `aa4bd92`, drawn by `make tile-picture-readme`
+(`flow/tile/picture.tcl`), with the power mesh hidden.
+
 ## Status
 
-Both levels are routed to GDS. The cluster passes its whole sign-off run
-(SIGNOFF PASS, `runs/cluster_signoff.rst`). The tile, and so the design, is
-**not signed off**: every open item stands in `signoff/pending` with its
-figure, and the list below names them. The RTL is frozen at commit `3e8c6f1`; later RTL changes need a reason
-from a report, a review or a failing test.
+`make signoff` from a clean checkout of commit `aa4bd92` built both levels
+from RTL to GDS, ran the sign-off command on each and ran the own checks, in
+77 minutes on eight cores. The cluster is signed off (SIGNOFF PASS,
+`runs/cluster_signoff.rst`). The tile, and so the design, is **not signed
+off**: its run ended SIGNOFF OPEN, with 28 checks passed and equiv and rtl
+open only on the two rows of `signoff/pending`, which the list below names
+(`runs/tile_signoff.rst`). The RTL is frozen at commit `3e8c6f1`; later RTL
+changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput | 64 LUT4 evaluations per cycle | 64 | bench `workload`, sign-off bench check |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 17 | sign-off mutants check |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 28 / 17, cluster 29 / 19 | sign-off mutants check |
 | Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | sign-off coverage check |
 | Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | cluster sign-off |
 | Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | cluster sign-off |
@@ -30,35 +36,39 @@ from a report, a review or a failing test.
 | Cluster clock insertion, SS / TT / FF | 250 ps inside the cluster | 246.0 / 192.1 / 164.2 ps | own check |
 | Cluster clock skew, SS / TT / FF | 50 ps inside the cluster | 27.0 / 25.2 / 24.6 ps | own check |
 | Cluster static IR drop | 1.0% | 0.39% (2.7 mV) at the workload's 54.3 mW | cluster sign-off |
-| SLVT share, cluster / tile top | 35% | 4.4% / 5.4% | own check |
+| SLVT share, cluster / tile top | 35% | 4.4% / 10.6% | own checks |
 | Cluster DRC and LVS | clean | clean | cluster sign-off |
-| Tile setup slack at SS, sign-off | 0 | +142.7 ps | tile sign-off timing checks |
-| Tile hold slack at FF, sign-off | 0 | +8.8 ps | tile sign-off timing checks |
+| Tile setup slack, func, SS / TT / FF | 0 | +149.8 / +260.8 / +318.8 ps | tile sign-off |
+| Tile hold slack, func / shift, FF | 0 | +12.0 / +6.2 ps | tile sign-off |
 | Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | own flat timing |
-| Flat hold, shift, FF | 0 | +20.6 ps on the AXI outputs | own flat timing |
-| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 508.0 / 405.4 / 354.0 ps | own flat clock check |
-| `axi_clk` insertion, SS | 714 ps | 454.6 ps | own flat clock check |
-| Skew across the tile, SS / TT / FF | 100 ps | 69.6 / 67.5 / 69.0 ps | own flat clock check |
-| Skew between cluster clock pins | 30 ps | 18.0 ps | own flat clock check |
+| Flat setup / hold, shift, worst corner | 0 | +563.2 ps (SS) / +7.4 ps (FF) | own flat timing |
+| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 508.2 / 405.5 / 354.0 ps | own flat clock check |
+| `axi_clk` insertion, SS | 714 ps | 469.3 ps | own flat clock check |
+| Skew across the tile, SS / TT / FF | 100 ps | 57.7 / 59.6 / 63.8 ps | own flat clock check |
+| Skew between cluster clock pins | 30 ps | 17.6 ps | own flat clock check |
 | Tile static IR drop, clusters at 54.3 mW each | 2.0% | 1.95% VDD, 1.90% VSS | tile sign-off ir check |
-| Channels between clusters | 12 um | 11.98 um vertical, 7.29 um horizontal | tile floorplan check |
+| Tile power | none | 251.7 mW | tile sign-off power check |
+| Tile DRC and LVS | clean | clean; DRC on 337 of 1,681 windows | tile sign-off |
+| Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | tile floorplan check |
 
-Cluster figures come from the layout of commit `33dd76b`, signed off at
-commit `c335d1d`. Tile figures come from commit `4092e6f` (`runs/tile_ir.rst`,
-`runs/tile_signoff.rst`, and the flat timing and clock scripts run on that
-layout). The bench figures come from commit `be30263`.
+All figures come from that one `make signoff` run on commit `aa4bd92`
+(`runs/runs.csv`, row `clean_signoff_2`), except the SLVT share of the tile
+top, which the check added afterwards measured on the same build. The bench
+figures come from commit `be30263` and were met again in that run. The
+scripts that were folded since (routing, views, session files) were run
+again and give the same layouts to the byte.
 
 Open items:
 
-* No whole sign-off run of the tile has finished. The last one, on commit
-  `4092e6f`, passed every check that reported except equivalence and the RTL
-  comparison. Its DRC read about one window a minute and was stopped at 26 of
-  337 windows after 29 minutes; gatesim had finished 167 runs without an error
-  but gave no verdict, and mutants, clocks, goals, faults and record were not
-  reached (`runs/tile_signoff.rst`).
 * Equivalence and the RTL comparison at the tile see the four
   `u_cluster_0/scan_in` pins rewired by scan stitching (4 of 1,031 macro
-  inputs), which the configuration cannot list as inserted.
+  inputs). The plan's chain order, the top's segment before the clusters,
+  makes the stitch drive a macro input, and the configuration can list only
+  ports as inserted, so both rows in `signoff/pending` begin with `tool:`.
+  The own scan shift check, which shifts through every chain across those
+  pins, stands in.
+* DRC at the tile reads the 337 windows that the sign-off command draws out of
+  1,681; no other draw was run.
 * In the four-state simulator, a one-edge core reset right after a run that
   executed rows that were never loaded left `link_out` unknown in bits that
   the model called known. The bench now places that reset after a reset with
@@ -69,8 +79,8 @@ Open items:
   1 are not reached by the stack sweep's six emulated cycles; the AXI reset of
   `axi_awready` needs a master that holds its valid signals through the
   reset.
-* Repeated flow code between the cluster's and the tile's routing stages and
-  between the two session scripts in `flow/common` is not yet folded.
+* The kit has no antenna rules, so the antenna check does not apply at either
+  level.
 
 ## Using the repository
 
