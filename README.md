@@ -55,8 +55,8 @@ All figures come from that one `make signoff` run on commit `aa4bd92`
 (`runs/runs.csv`, row `clean_signoff_2`), except the SLVT share of the tile
 top, which the check added afterwards measured on the same build. The bench
 figures come from commit `be30263` and were met again in that run. The
-scripts that were folded since (routing, views, session files) were run
-again and give the same layouts to the byte.
+views script, shared by both levels since that commit, gives the cluster's
+views to the byte, and the tile's views come from the same build.
 
 Open items:
 
