@@ -5,7 +5,8 @@ CLUSTER_RTL := rtl/tile_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
   rtl/instruction_bank.sv rtl/load_port.sv rtl/stack_port_address.sv \
   rtl/value_stack.sv rtl/operand_select.sv rtl/processor.sv rtl/cluster.sv
 CLUSTER_SDC := constraints/cluster.func.sdc
-CLUSTER_FLOW := flow/cluster/settings.tcl $(wildcard flow/common/*.tcl)
+# The files that every stage before the tree sources, with its own script
+CLUSTER_FLOW := flow/cluster/settings.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
 
 # Settings that every cluster step reads from the environment
 $(CLUSTER_DIR)/%: export LEVEL := cluster
@@ -26,23 +27,23 @@ $(CLUSTER_DIR)/1_floorplan.odb: $(CLUSTER_DIR)/synth.v flow/cluster/1_floorplan.
 	$(call pnr_stage,flow/cluster/1_floorplan.tcl,$(CLUSTER_DIR),1_floorplan)
 
 # Power grid
-$(CLUSTER_DIR)/2_power_grid.odb: $(CLUSTER_DIR)/1_floorplan.odb flow/cluster/2_power_grid.tcl
+$(CLUSTER_DIR)/2_power_grid.odb: $(CLUSTER_DIR)/1_floorplan.odb flow/cluster/2_power_grid.tcl $(CLUSTER_FLOW)
 	$(call pnr_stage,flow/cluster/2_power_grid.tcl,$(CLUSTER_DIR),2_power_grid)
 
 # Scan flops in place of plain flops
-$(CLUSTER_DIR)/3_scan_swap.odb: $(CLUSTER_DIR)/2_power_grid.odb flow/cluster/3_scan_swap.tcl
+$(CLUSTER_DIR)/3_scan_swap.odb: $(CLUSTER_DIR)/2_power_grid.odb flow/cluster/3_scan_swap.tcl flow/common/scan_swap.tcl $(CLUSTER_FLOW)
 	$(call pnr_stage,flow/cluster/3_scan_swap.tcl,$(CLUSTER_DIR),3_scan_swap)
 
 # Timing-driven global placement
-$(CLUSTER_DIR)/4_global_place.odb: $(CLUSTER_DIR)/3_scan_swap.odb flow/cluster/4_global_place.tcl
+$(CLUSTER_DIR)/4_global_place.odb: $(CLUSTER_DIR)/3_scan_swap.odb flow/cluster/4_global_place.tcl $(CLUSTER_FLOW)
 	$(call pnr_stage,flow/cluster/4_global_place.tcl,$(CLUSTER_DIR),4_global_place)
 
 # Scan chains by location
-$(CLUSTER_DIR)/5_scan_stitch.odb: $(CLUSTER_DIR)/4_global_place.odb flow/cluster/5_scan_stitch.tcl
+$(CLUSTER_DIR)/5_scan_stitch.odb: $(CLUSTER_DIR)/4_global_place.odb flow/cluster/5_scan_stitch.tcl flow/common/scan_stitch.tcl $(CLUSTER_FLOW)
 	$(call pnr_stage,flow/cluster/5_scan_stitch.tcl,$(CLUSTER_DIR),5_scan_stitch)
 
 # Repair and detailed placement
-$(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/5_scan_stitch.odb flow/cluster/6_place.tcl
+$(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/5_scan_stitch.odb flow/cluster/6_place.tcl $(CLUSTER_FLOW)
 	$(call pnr_stage,flow/cluster/6_place.tcl,$(CLUSTER_DIR),6_place)
 
 # Clock tree, then setup and hold repair at SS and FF
@@ -83,7 +84,7 @@ $(CLUSTER_DIR)/views/cluster_ss.lib: export CORNER_LIBS := $(SS_LIBS)
 $(CLUSTER_DIR)/views/cluster_tt.lib: export CORNER_LIBS := $(TT_LIBS)
 $(CLUSTER_DIR)/views/cluster_ff.lib: export CORNER_LIBS := $(FF_LIBS)
 $(CLUSTER_DIR)/views/cluster_%.lib: export VIEW_CORNER = $(patsubst cluster_%.lib,%,$(notdir $@))
-$(CLUSTER_DIR)/views/cluster_%.lib: $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/views/cluster.views.sdc flow/common/views.tcl
+$(CLUSTER_DIR)/views/cluster_%.lib: $(CLUSTER_DIR)/final.odb $(CLUSTER_DIR)/views/cluster.views.sdc flow/common/views.tcl $(CLUSTER_FLOW)
 	$(call pnr_stage,flow/common/views.tcl,$(CLUSTER_DIR),views_$*)
 
 CLUSTER_VIEWS := $(foreach corner,ss tt ff,$(CLUSTER_DIR)/views/cluster_$(corner).lib)

@@ -2,7 +2,8 @@
 
 TILE_DIR := build/tile
 TILE_SDC := constraints/tile.func.sdc
-TILE_FLOW := flow/tile/settings.tcl flow/tile/session.tcl $(wildcard flow/common/*.tcl)
+# The files that every stage before the tree sources, with its own script
+TILE_FLOW := flow/tile/settings.tcl flow/tile/session.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
 
 # The top's own RTL; the clusters enter as hardened blocks through their views
 TILE_RTL := rtl/tile_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reset_control.sv \
@@ -50,23 +51,23 @@ $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/synth.v $(TILE_CLUSTER_LEF) flow/tile/1
 	$(call pnr_stage,flow/tile/1_floorplan.tcl,$(TILE_DIR),1_floorplan)
 
 # Power grid
-$(TILE_DIR)/2_power_grid.odb: $(TILE_DIR)/1_floorplan.odb flow/tile/2_power_grid.tcl
+$(TILE_DIR)/2_power_grid.odb: $(TILE_DIR)/1_floorplan.odb flow/tile/2_power_grid.tcl $(TILE_FLOW)
 	$(call pnr_stage,flow/tile/2_power_grid.tcl,$(TILE_DIR),2_power_grid)
 
 # Scan flops in place of plain flops
-$(TILE_DIR)/3_scan_swap.odb: $(TILE_DIR)/2_power_grid.odb flow/tile/3_scan_swap.tcl
+$(TILE_DIR)/3_scan_swap.odb: $(TILE_DIR)/2_power_grid.odb flow/tile/3_scan_swap.tcl flow/common/scan_swap.tcl $(TILE_FLOW)
 	$(call pnr_stage,flow/tile/3_scan_swap.tcl,$(TILE_DIR),3_scan_swap)
 
 # Timing-driven global placement
-$(TILE_DIR)/4_global_place.odb: $(TILE_DIR)/3_scan_swap.odb flow/tile/4_global_place.tcl
+$(TILE_DIR)/4_global_place.odb: $(TILE_DIR)/3_scan_swap.odb flow/tile/4_global_place.tcl $(TILE_FLOW)
 	$(call pnr_stage,flow/tile/4_global_place.tcl,$(TILE_DIR),4_global_place)
 
 # Scan chains through the top's segments and the clusters
-$(TILE_DIR)/5_scan_stitch.odb: $(TILE_DIR)/4_global_place.odb flow/tile/5_scan_stitch.tcl
+$(TILE_DIR)/5_scan_stitch.odb: $(TILE_DIR)/4_global_place.odb flow/tile/5_scan_stitch.tcl flow/common/scan_stitch.tcl $(TILE_FLOW)
 	$(call pnr_stage,flow/tile/5_scan_stitch.tcl,$(TILE_DIR),5_scan_stitch)
 
 # Repair and detailed placement
-$(TILE_DIR)/6_place.odb: $(TILE_DIR)/5_scan_stitch.odb flow/tile/6_place.tcl
+$(TILE_DIR)/6_place.odb: $(TILE_DIR)/5_scan_stitch.odb flow/tile/6_place.tcl $(TILE_FLOW)
 	$(call pnr_stage,flow/tile/6_place.tcl,$(TILE_DIR),6_place)
 
 # Clock trunk and tree, then setup and hold repair at SS and FF
@@ -113,7 +114,7 @@ $(TILE_DIR)/views/tile_ss.lib: export CORNER_LIBS := $(SS_LIBS) $(TILE_CLUSTER_L
 $(TILE_DIR)/views/tile_tt.lib: export CORNER_LIBS := $(TT_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_tt.lib
 $(TILE_DIR)/views/tile_ff.lib: export CORNER_LIBS := $(FF_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_ff.lib
 $(TILE_DIR)/views/tile_%.lib: export VIEW_CORNER = $(patsubst tile_%.lib,%,$(notdir $@))
-$(TILE_DIR)/views/tile_%.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/views/tile.views.sdc flow/common/views.tcl
+$(TILE_DIR)/views/tile_%.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/views/tile.views.sdc flow/common/views.tcl flow/tile/settings.tcl flow/common/open.tcl
 	$(call pnr_stage,flow/common/views.tcl,$(TILE_DIR),views_$*)
 
 TILE_VIEWS := $(foreach corner,ss tt ff,$(TILE_DIR)/views/tile_$(corner).lib)
