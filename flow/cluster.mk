@@ -95,6 +95,8 @@ $(CLUSTER_DIR)/check.ok: $(CLUSTER_DIR)/6_place.def scripts/check_floorplan.tcl 
 	touch $@
 
 $(CLUSTER_DIR)/%.def: $(CLUSTER_DIR)/%.odb ;
+$(CLUSTER_DIR)/6_place.v: $(CLUSTER_DIR)/6_place.odb ;
+$(CLUSTER_DIR)/reports/scan_chains.txt: $(CLUSTER_DIR)/5_scan_stitch.odb ;
 
 # The same check on another DEF: make cluster-check-def DEF=FILE
 cluster-check-def:
