@@ -62,3 +62,9 @@ four cores.
 The main figures: setup slack 43.3 ps, hold slack 6.4 ps, power 54.3 mW on
 the workload with 4 mW per SRAM, static IR drop 0.39%, 20,017 synthesized
 cells, 376,660 um of signal wire.
+
+Two later whole runs, each the cluster's step of ``make signoff`` from a clean
+checkout (commits ``0e1dc75`` and ``aa4bd92``), rebuilt the same layout to the
+byte and ended SIGNOFF PASS with 28 checks, the record among them; the second
+took 24 minutes on eight cores. Its mutant draws caught 29 of 30 and 19 of 20
+in control logic.
