@@ -117,6 +117,38 @@ check-scan-bad-%: $(CHECK_CELLS) tests/cases/scan_damage.py check-scan
 	$(call scan_setup,$(CHECKS_DIR)/scan_$*,$(CHECKS_DIR)/scan_$*/damaged.v $(wordlist 2,99,$(SCAN_NETLISTS)))
 	$(call expect_fail,$(call SIM_NETLIST_RUN,$(CHECKS_DIR)/scan_$*/files.f,scan_shift_tb),$(CHECKS_DIR)/scan_$*/sim.log,scan check,$(call scan_damage_finding,$*))
 
-.PHONY: checks check-reset check-reset-netlist check-reset-bad check-scan check-scan-bad
+# A listed miss of the bench, kept runnable. With the shortest core resets right after
+# the run through rows that were never loaded, as the bench first had them, the
+# four-state simulator shows link_out unknown in bits that the reference model calls
+# known, and the run fails. The model's LUT4 is exact with unknown operands, while the
+# simulator's truth_table[operands] is unknown whenever an operand is; with the model's
+# LUT made as pessimistic, the same run passes. Both outcomes are required here, so a
+# change to either shows.
+XPROP_DIR := $(CHECKS_DIR)/xprop
+XPROP_SOURCES := tb/tile_tb.f $(wildcard tb/*.sv tb/*.svh) model/tile_model.sv \
+  tests/cases/corereset_after_unloaded_rows.patch tests/cases/lut_pessimistic_model.patch
 
-checks: check-reset check-reset-bad check-scan check-scan-bad
+# Copy the bench and model into $(1), apply the patches $(2), and list the files
+define xprop_setup
+	rm -rf $(1) && mkdir -p $(1)
+	cp --parents $(wildcard tb/*.sv tb/*.svh) model/tile_model.sv $(1)
+	$(foreach patch,$(2),patch -s -p1 -d $(1) < $(patch) &&) true
+	sed -e 's#^tb/#$(1)/tb/#' -e 's#^model/tile_model.sv#$(1)/model/tile_model.sv#' -e 's#^+incdir+tb#+incdir+$(1)/tb#' tb/tile_tb.f > $(1)/files.f
+endef
+
+check-xprop: $(XPROP_SOURCES)
+	$(require_sim)
+	$(call xprop_setup,$(XPROP_DIR)/bench_order,tests/cases/corereset_after_unloaded_rows.patch)
+	$(call xprop_setup,$(XPROP_DIR)/pessimistic_model,tests/cases/corereset_after_unloaded_rows.patch tests/cases/lut_pessimistic_model.patch)
+	@status=0; $(call SIM_RUN,$(XPROP_DIR)/bench_order/files.f,tile_tb) +test=corereset > $(XPROP_DIR)/bench_order/sim.log 2>&1 || status=$$?; \
+	grep -m 3 "ERROR" $(XPROP_DIR)/bench_order/sim.log; \
+	if [ $$status -eq 0 ] || ! grep -q "ERROR .* link_out [01xX]*[xX]" $(XPROP_DIR)/bench_order/sim.log; then \
+	  echo "xprop: the first bench order no longer fails on an unknown link_out, see $(XPROP_DIR)/bench_order/sim.log"; exit 1; fi
+	@status=0; $(call SIM_RUN,$(XPROP_DIR)/pessimistic_model/files.f,tile_tb) +test=corereset > $(XPROP_DIR)/pessimistic_model/sim.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(XPROP_DIR)/pessimistic_model/sim.log; then \
+	  tail -5 $(XPROP_DIR)/pessimistic_model/sim.log; echo "xprop: the pessimistic model does not explain the miss"; exit 1; fi
+	@echo "xprop: the first bench order fails on an unknown link_out, and passes with a pessimistic model LUT"
+
+.PHONY: checks check-reset check-reset-netlist check-reset-bad check-scan check-scan-bad check-xprop
+
+checks: check-reset check-reset-bad check-scan check-scan-bad check-xprop

@@ -69,10 +69,17 @@ Open items:
   pins, stands in.
 * DRC at the tile reads the 337 windows that the sign-off command draws out of
   1,681; no other draw was run.
-* In the four-state simulator, a one-edge core reset right after a run that
-  executed rows that were never loaded left `link_out` unknown in bits that
-  the model called known. The bench now places that reset after a reset with
-  the tile idle; the cause, in the model or the RTL, was not found.
+* A miss of the bench, kept runnable: in the four-state simulator, the
+  bench's first order, with the shortest core resets right after the run
+  through rows that were never loaded, fails because `link_out` is unknown in
+  bits that the reference model calls known. The cause lies in the bench, not
+  the design: the model's LUT4 is exact when an unknown operand does not
+  change the result, while the simulator's `truth_table[operands]` is unknown
+  whenever an operand is; with the model's LUT made as pessimistic, the same
+  run passes. The bench keeps the later order, and `make check-xprop` (part of
+  `make checks`) requires both outcomes. The model does not track the
+  simulator's pessimism, so a four-state run cannot compare bits that depend
+  on rows never loaded.
 * Five mutants survive over the two draws: the sequencer's reset term in the
   cycle-start count and the window request's data capture are not observable
   at the ports; one stack flop stuck at 1 and one stack write enable stuck at
@@ -91,7 +98,7 @@ Open items:
 | `make cluster-routed cluster-views` | The cluster to GDS and its hand-off views |
 | `make tile-routed` | The tile to GDS |
 | `make tile-views` | The tile's abstract and its Liberty at SS, TT and FF, for the chip |
-| `make checks` | Reset and scan shift simulations, with their failure demonstrations |
+| `make checks` | Reset and scan shift simulations, with their failure demonstrations, and the bench's listed four-state miss |
 
 The build writes to `build/`, which you may point at a cache folder with a
 link. The tools the flow needs, their versions and the step each runs are
