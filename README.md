@@ -85,7 +85,9 @@ Open items:
   at the ports; one stack flop stuck at 1 and one stack write enable stuck at
   1 are not reached by the stack sweep's six emulated cycles; the AXI reset of
   `axi_awready` needs a master that holds its valid signals through the
-  reset.
+  reset. A stack sweep of 16 emulated cycles, and a second sweep with
+  another seed, were each tried against the two stack survivors and caught
+  neither; why the sweep does not reach them was not found.
 * The kit has no antenna rules, so the antenna check does not apply at either
   level.
 
