@@ -15,6 +15,11 @@ top_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 4.0
 
+# Outline at RTL freeze: 195.48 x 113.40 um, from 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22170
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]

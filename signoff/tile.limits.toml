@@ -76,3 +76,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_lut_evals_per_cycle"
 min = 64
+
+# Outline at RTL freeze: a 407.43 um square around the 2x2 cluster array
+[[goal]]
+figure = "die_area_um2"
+max = 166010
