@@ -143,8 +143,10 @@ register on the same edge, so the top and all clusters leave reset together,
 four edges after ``rst_n`` is first sampled high.
 
 The design has full scan with four chains at the tile. Each cluster has four
-chains, and tile chain ``k`` runs through the top's segment ``k`` and then
-chain ``k`` of clusters 0 to 3. In ``shift`` mode ``scan_en`` and
+chains, and tile chain ``k`` runs from ``scan_in[k]`` through chain ``k`` of
+clusters 0 to 3 and then the top's segment ``k`` to ``scan_out[k]``. The top's
+segment comes last, so that stitching rewires only the ``scan_out`` ports and
+every cluster input keeps the driver that the RTL gives it. In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1. Register banks with an enable use the kit's integrated
 clock gate (``ICGx1_ASAP7_75t_R``) behind a wrapper, with its test enable on
 ``scan_en``. The kit's scan flop has no asynchronous reset, which is why both
@@ -162,6 +164,15 @@ south of the row, next to the ports at the east end of the south edge.
 Utilization is standard-cell area over the placeable area, which is the core
 less the macros and the blocked parts of their halos and channels. The
 cluster starts at 46%.
+
+.. figure:: images/cluster.png
+   :width: 100%
+
+   The routed cluster, drawn by ``make cluster-picture-doc`` with the routing,
+   the power grid and the fill hidden. The eight instruction SRAMs stand along
+   the north edge in mirrored pairs, and the F3 registers line the four pin
+   channels. The processor block fills the south part, and the ports lie at
+   the east end of the south edge.
 
 The tile is square, with the clusters in a 2x2 array and plain 12 um channels
 between them. The west clusters are placed as drawn and the east clusters

@@ -21,7 +21,8 @@ proc samples_port {inst} {
 # Stitch the scan flops into balanced chains, each in a stripe of the core that it
 # climbs on its west half and descends on its east half, from scan_in[k] to scan_out[k].
 # SDFH has only QN, so each stage inverts, and falling-edge flops lead each chain.
-proc stitch_scan_chains {count in_port out_port report} {
+# Given heads, chain k starts on the net of its head pin instead of the port.
+proc stitch_scan_chains {count in_port out_port report {heads {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -57,11 +58,18 @@ proc stitch_scan_chains {count in_port out_port report} {
     }
 
     # Wire the chain
-    set in_bterm [$block findBTerm "$in_port\[$chain\]"]
-    set net [$in_bterm getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "$in_port\[$chain\]"]
-      $in_bterm connect $net
+    if {[llength $heads]} {
+      set head [lindex $heads $chain]
+      set net [$head getNet]
+      set in_name "[[$head getInst] getName]/[[$head getMTerm] getName]"
+    } else {
+      set in_bterm [$block findBTerm "$in_port\[$chain\]"]
+      set net [$in_bterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "$in_port\[$chain\]"]
+        $in_bterm connect $net
+      }
+      set in_name "$in_port\[$chain\]"
     }
     foreach name $names {
       set inst [$block findInst $name]
@@ -88,7 +96,7 @@ proc stitch_scan_chains {count in_port out_port report} {
       }
     }
 
-    puts $out "chain $chain length [llength $names] in $in_port\[$chain\] out $out_port\[$chain\]"
+    puts $out "chain $chain length [llength $names] in $in_name out $out_port\[$chain\]"
     puts $out "  [join $names "\n  "]"
     puts "scan: chain $chain has [llength $names] flops"
   }
