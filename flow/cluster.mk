@@ -103,7 +103,7 @@ cluster-check-def:
 	DEF=$(DEF) $(OPENROAD) scripts/check_floorplan.tcl
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-placed cluster-routed cluster-views cluster-check cluster-check-def \
-  cluster-ci cluster-equivalence cluster-early cluster-picture cluster-clean
+  cluster-ci cluster-equivalence cluster-early cluster-picture cluster-picture-doc cluster-clean
 
 cluster-synth: $(CLUSTER_DIR)/synth.v
 cluster-routed: $(CLUSTER_DIR)/final.gds
@@ -131,9 +131,16 @@ cluster-clean:
 cluster-equivalence: $(CLUSTER_DIR)/5_scan_stitch.odb
 	$(call eq_run,$(CLUSTER_DIR),cluster,$(CLUSTER_RTL),$(CLUSTER_DIR)/5_scan_stitch.functional.v)
 
-# Picture of the placed cluster
-cluster-picture: $(CLUSTER_DIR)/6_place.def
-	DEF=$< PICTURE=$(CLUSTER_DIR)/reports/6_place.png $(OPENROAD) flow/common/picture.tcl
+# Pictures of the placed and the routed cluster; the specification shows the routed
+# one, copied to doc/images/cluster.png by make cluster-picture-doc
+$(CLUSTER_DIR)/reports/%.png: $(CLUSTER_DIR)/%.def flow/common/picture.tcl
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=800 PICTURE_HIDE="Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 {Instances/Physical/Fill cell}" \
+	  $(OPENROAD) flow/common/picture.tcl > $(CLUSTER_DIR)/logs/picture_$*.log 2>&1
+
+cluster-picture: $(CLUSTER_DIR)/reports/6_place.png
+
+cluster-picture-doc: $(CLUSTER_DIR)/reports/final.png
+	cp $< doc/images/cluster.png
 
 # Own checks on the routed cluster: utilization, SLVT share, clock tree at every corner.
 # Utilization starts at 46% and grows with the tree and repairs, and 60% still

@@ -152,8 +152,9 @@ $(TILE_DIR)/check_bad.ok: $(TILE_DIR)/damaged/6_place.def scripts/check_tile_flo
 
 # Pictures of the placed and the routed tile; the README shows the routed one, copied to
 # doc/images/tile.png by make tile-picture-readme
-$(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/tile/picture.tcl
-	DEF=$< PICTURE=$@ $(OPENROAD) flow/tile/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
+$(TILE_DIR)/reports/%.png: $(TILE_DIR)/%.def flow/common/picture.tcl
+	DEF=$< PICTURE=$@ PICTURE_WIDTH=800 PICTURE_HIDE="Layers/M6 Layers/M7 Layers/M8 Layers/M9" \
+	  $(OPENROAD) flow/common/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
 
 tile-picture-readme: $(TILE_DIR)/reports/final.png
 	cp $< doc/images/tile.png

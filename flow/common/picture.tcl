@@ -6,6 +6,14 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
+# Hide the power mesh and the named layers, which cover the placement at this size
+set options {}
+set hidden [expr {[info exists ::env(PICTURE_HIDE)] ? $::env(PICTURE_HIDE) : ""}]
+foreach control [concat {Nets/Power Nets/Ground} $hidden] {
+  lappend options -display_option [list $control false]
+}
+
 # Render without a window
-save_image -width 1600 $::env(PICTURE)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(PICTURE)
 puts "picture: wrote $::env(PICTURE)"
