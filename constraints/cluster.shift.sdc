@@ -23,13 +23,10 @@ set data_inputs [get_ports {rst fetch_valid fetch_step[*] lane_in[*] load_addr[*
 set_load 10 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
-# Port budgets as in the functional mode
+# The tester drives and samples every port on the shift clock
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 600 $data_inputs
+set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 700 [get_ports {result_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {result_out[*]}]
-set other_outputs [get_ports {load_rdata[*] load_done load_error scan_out[*] spare_out[*]}]
-set_output_delay {*}$outside -max 600 $other_outputs
-set_output_delay {*}$outside -min 0 $other_outputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

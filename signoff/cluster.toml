@@ -1,50 +1,8 @@
 # Cluster partition
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_shared.toml"]
 design = "designs/cluster.json"
 
 [files]
 synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"
 gds = "build/cluster/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cluster.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cluster.shift.sdc"]
-
-# Port budgets, from the top's registers across the tile
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.6]
-output_ns = [0.0, 0.6]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-# result_out also passes the top's 96-to-1 network select
-[[timing.port]]
-name = "result_out*"
-output_ns = [0.0, 0.7]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["model/fakeram_256x128.sv"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched in the layout"
-
-# Ports reserved for the planned engineering changes
-[[allow]]
-what = "unread_input"
-names = ["spare_in"]
-reason = "spare_in is reserved for the engineering changes and unread in this revision"
-
-[[allow]]
-what = "constant_output"
-names = ["spare_out"]
-reason = "spare_out is reserved for the engineering changes and tied low in this revision"

@@ -1,0 +1,56 @@
+# Cluster sign-off settings shared by both revisions
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cluster.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cluster.shift.sdc"]
+
+# Port budgets, from the top's registers across the tile. The first entry that
+# matches a port binds, so result_out comes before the catch-all.
+# result_out also passes the top's 96-to-1 network select
+[[timing.port]]
+name = "result_out*"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# The tester drives and samples the tile on the slow shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched in the layout"
+
+# Ports reserved for the planned engineering changes
+[[allow]]
+what = "unread_input"
+names = ["spare_in"]
+reason = "spare_in is reserved for the engineering changes and unread in this revision"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_out"]
+reason = "spare_out is reserved for the engineering changes and tied low in this revision"
