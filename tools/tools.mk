@@ -87,34 +87,38 @@ define synth_run
 endef
 
 # Equivalence of a layout netlist with the RTL: $(1) build folder, $(2) top,
-# $(3) RTL files, $(4) netlist without scan outputs. The checker refuses paths
-# through links and inputs in its own folder, so it runs in the real folder with
-# its inputs one level down. Scan is held off and the scan outputs are removed.
+# $(3) RTL files, $(4) netlist without scan outputs, $(5) libraries of hardened
+# blocks inside it, $(6) inputs held besides scan_en, $(7) further job lines
+# (key=value). The checker refuses paths through links and inputs in its own
+# folder, so it runs in the real folder with its inputs one level down. Scan is
+# held off and the scan outputs are removed.
 define eq_run
 	@rm -rf $(1)/eq && mkdir -p $(1)/eq
 	@echo "equivalence: $(4) against the RTL"
-	$(EQ_REFERENCE) --top $(2) $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(EQ_REFERENCE) --top $(2) $(foreach lib,$(SS_LIBS),--lib $(lib)) $(foreach lib,$(5),--lib $(lib)) --remove-port scan_out \
 	  --findings $(1)/eq/ref.findings -o $(1)/eq/ref.v $(3) > $(1)/logs/eq_reference.log 2>&1
 	cp $(4) $(1)/eq/netlist.v
+	$(foreach lib,$(5),cp $(lib) $(1)/eq/ &&) true
 	cp -r $(1)/stages $(1)/eq/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['eq/ref.v', 'eq/ref.v.boxes']"; \
 	   echo "  - ['eq/netlist.v', 'eq/ref.v.boxes']"; \
 	   echo "verilog_design1_top: '$(2)'"; \
 	   echo "verilog_design2_top: '$(2)'"; \
-	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS)))]"; \
+	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(addprefix eq/,$(notdir $(5)))))]"; \
 	   echo "mode: replace"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
 	   echo "hints: ['eq/stages']"; \
-	   echo "constants: {scan_en: 0}"; \
+	   echo "constants: {scan_en: 0$(foreach held,$(6),$(comma) $(held): 0)}"; \
+	   $(foreach line,$(7),echo "$(subst =,: ,$(line))";) \
 	   echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
 	   echo "budget_wall_s: 1800"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: eq/report.json"; \
 	   echo "log_file: eq/eqcheck.log"; } > $(1)/eq.yaml
-	cd $(realpath $(1)) && $(EQCHECK) --config eq.yaml > logs/eqcheck.log 2>&1; \
+	cd "$$(realpath $(1))" && $(EQCHECK) --config eq.yaml > logs/eqcheck.log 2>&1; \
 	status=$$?; tail -1 logs/eqcheck.log; exit $$status
 endef
 comma := ,
