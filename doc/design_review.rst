@@ -4,9 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan added
-cases R1 to R4. Each row gives the failing case, its severity, the fix (or the
-reason for none) and the test or run that covers it. Bench runs are named as
-``+test=NAME`` of the tile testbench.
+cases R1 to R4, and the review of revision B's plan added cases E1 to E8. Each
+row gives the failing case, its severity, the fix (or the reason for none) and
+the test or run that covers it. Bench runs are named as ``+test=NAME`` of the
+tile testbench. The stop runs are the ``+test=stop_*`` runs of the revision B
+bench.
 
 .. list-table::
    :header-rows: 1
@@ -50,8 +52,8 @@ reason for none) and the test or run that covers it. Bench runs are named as
      - Serious
      - Fetched steps are cancelled and fetched again on resume; no SRAM is
        frozen; step-path registers follow row 2.
-     - ECO 1 bench (stop at every pipeline phase against an unbroken run);
-       not built yet
+     - Revision B bench, stop runs (stop at every pipeline phase against an
+       unbroken run)
    * - 5
      - With ``run`` and the last step in the AXI slave, an AXI reset at step
        120 sets the last step back to its default and the tile runs stale
@@ -144,14 +146,14 @@ reason for none) and the test or run that covers it. Bench runs are named as
      - Serious
      - Resume only on ``step_sync``; the chip withholds ``step_sync`` while
        software writes ``run`` in several tiles.
-     - Specification (starting linked tiles); ECO 1 bench, not built yet
+     - Specification (starting linked tiles); revision B bench, stop runs
    * - R2
      - A breakpoint compared in the sequencer cancels the steps behind it and
        stops short of its step, then matches again on every resume.
      - Serious
      - The match travels with its step; the tile stops after that step
        executes, reports it, and resumes at the next.
-     - Specification (ECO readiness); ECO 1 bench, not built yet
+     - Specification (ECO readiness); revision B bench, stop runs
    * - R3
      - A fetch that displaces the write-back of a window write cannot be
        reported by ``load_done`` alone, so the word is silently lost or the
@@ -167,3 +169,69 @@ reason for none) and the test or run that covers it. Bench runs are named as
      - ``axi_phase`` toggles on every core edge and is high in the core cycle
        that ends at a rising edge of the master's AXI clock.
      - Bench ``phase``
+   * - E1
+     - The step register loads on every issued step, so at a stop it holds the
+       last step issued behind the stopped one. A resume that counts on from
+       it skips the cancelled steps, and one that restarts the cycle repeats
+       the executed ones.
+     - Serious
+     - The stop reloads the step register with the stopped step, and a resume
+       issues the stopped step plus one, with priority over the cycle-start
+       rule.
+     - Revision B bench, stop runs
+   * - E2
+     - A cancel raised at the matching step's execute edge reaches the
+       registered cluster input one step late, so the next step executes in
+       the clusters but not in the top.
+     - Serious
+     - The cancel is launched from the mark as it travels (``stop_marks[4]``),
+       so the cluster registers it at the stopped step's execute edge.
+     - Revision B bench, stop runs; timing of the cancel port path from
+       ``stop_marks[4]`` to each cluster's ``cancel`` flop
+   * - E3
+     - Clearing ``run`` mid-cycle in linked tiles lands at a different edge in
+       each, so they stop on different steps and a link value reaches a tile
+       that has already stopped.
+     - Serious
+     - A run-clear stop is for one tile, or for tiles with idle links. Linked
+       tiles stop on one common breakpoint.
+     - Specification (linked tiles in revision B); revision B bench, stop runs
+   * - E4
+     - A breakpoint written while linked tiles run lands before its step in
+       one tile and after it in another, so they stop in different emulated
+       cycles.
+     - Serious
+     - The breakpoint is written only while the tiles are idle, or stopped
+       with ``step_sync`` withheld.
+     - Specification (linked tiles in revision B)
+   * - E5
+     - A stop on the last step, with ``step_sync`` on that step, has already
+       issued steps of the next cycle. Resuming at the stopped step plus one
+       runs past ``LAST_STEP``, and ``CYCLES`` counts the cancelled start and
+       the restart.
+     - Serious
+     - A resume after the last step starts a new emulated cycle at step 0.
+       ``CYCLES`` counts a cycle when its step 0 executes, so the cycle is
+       counted once.
+     - Revision B bench, stop runs
+   * - E6
+     - The breakpoint has no off value, since every value from 0 to 255 names
+       a step, so no program runs in revision B as in revision A.
+     - Serious
+     - An ``ENABLE`` bit that resets to 0.
+     - Revision B bench, stop runs
+   * - E7
+     - New registers with enables behind new clock gates need new clock-tree
+       leaves, which breaks the rule for a hand change on the routed
+       databases.
+     - Serious
+     - The new registers hold with multiplexers on existing clock leaves. No
+       clock gate is added, and every existing register keeps its name.
+     - The ECO scripts' leaf report
+   * - E8
+     - A breakpoint stop with ``run`` still set resumes at the chip's next
+       ``step_sync``, before software can read the stopped state.
+     - Serious
+     - The stop clears ``run``, unless a ``CONTROL`` write lands at the stop
+       edge. Software sets ``run`` to resume.
+     - Revision B bench, stop runs

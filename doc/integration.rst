@@ -8,27 +8,49 @@ registers themselves are specified in the tile interface document.
 Hand-off views
 --------------
 
+Two revisions ship. Revision A is the base tile. Revision B is A with the
+mid-cycle stop and the sticky stop flag, made as engineering changes on A's
+routed layouts, so both have the same outline, pins, macros and power grid.
+``make handoff`` builds both and collects their views in ``build/handoff/a``
+and ``build/handoff/b``, with a ``SHA256SUMS`` file in each.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Made by
-     - Where
-   * - Tile GDS, DEF, netlist, SPEF
-     - ``make tile-routed``
-     - ``build/tile/final.*``
-   * - Tile abstract (LEF) and Liberty at SS, TT and FF
-     - ``make tile-views``
-     - ``build/tile/views/``
-   * - Cluster GDS, DEF, netlist, SPEF
-     - ``make cluster-routed``
-     - ``build/cluster/final.*``
-   * - Cluster abstract (LEF) and Liberty at SS, TT and FF
-     - ``make cluster-views``
-     - ``build/cluster/views/``
-   * - Constraints by mode
-     - committed
-     - ``constraints/tile.func.sdc``, ``constraints/tile.shift.sdc``
+   * - File
+     - Contents
+   * - ``tile.gds``, ``cluster.gds``
+     - The routed layouts. The tile's GDS holds the cluster's under each
+       cluster instance. The SRAMs are empty cells, to be filled from the
+       kit's macro abstract.
+   * - ``tile.v``, ``cluster.v``
+     - The routed netlists. The tile's instantiates ``cluster`` four times.
+   * - ``tile_ss.spef``, ``tile_tt.spef``, ``tile_ff.spef`` and the
+       cluster's
+     - Parasitics of the routed layouts. The kit has one set of extraction
+       rules, so the three files hold the same values.
+   * - ``tile.lef``, ``cluster.lef``
+     - The abstracts, with pins and obstructions.
+   * - ``tile_ss.lib``, ``tile_tt.lib``, ``tile_ff.lib`` and the cluster's
+     - Timing views at each corner.
+   * - ``tile.func.sdc``, ``tile.shift.sdc`` and the cluster's
+     - Constraints of the functional and the scan shift mode.
+   * - ``tile.pins.csv``, ``cluster.pins.csv``
+     - The pin order: each signal pin's direction, edge, layer and position,
+       read from the routed layout.
+
+The two revisions differ in these ways:
+
+* The tile's registers: ``ID`` reads version 2 in revision B, ``CYCLES``
+  counts a cycle when its step 0 executes, and ``BREAKPOINT`` (0x14) and
+  ``STOP`` (0x18) exist. Clearing ``run`` in the middle of an emulated cycle
+  stops revision B after the next step, while revision A runs to the end of
+  the cycle.
+* Each cluster reads its ``spare_in[0]`` pin in revision B, driven by the top.
+  The pin is present and placed alike in both revisions.
+* The netlists, GDS, parasitics and timing views differ by the changes' cells,
+  which are under 2% of each level's cells. The abstracts, pin orders and
+  constraints are the same.
 
 Each Liberty view, the tile's and the cluster's, is written in a session with
 only its own corner loaded, and from constraints without the ports' driving
@@ -64,6 +86,13 @@ Resets
    on which the last step is issued (``LAST_STEP`` edges after the previous
    one).
 
+   In revision B, linked tiles stop on one common breakpoint. Withhold
+   ``step_sync`` while software writes ``BREAKPOINT`` in linked tiles, which it
+   does only while they are idle or stopped, and while it sets ``run`` to
+   resume them after a stop. Clearing ``run`` in the middle of a cycle stops
+   each tile at a step of its own, so use it only for one tile or for tiles
+   whose links are idle.
+
 Links
    ``link_out`` of a tile feeds ``link_in`` of its east neighbour. Both are
    driven from and sampled by registers at the execute edges, so tiles in lock
@@ -71,11 +100,14 @@ Links
    register of the next. The outside budget is 445 ps on each side.
 
 Scan
-   Four chains run from ``scan_in[k]`` to ``scan_out[k]`` through the top's
-   own segment and then chain ``k`` of clusters 0 to 3. Set ``test_mode`` and
+   Four chains run from ``scan_in[k]`` through chain ``k`` of clusters 0 to 3
+   and then the top's own segment to ``scan_out[k]``. Set ``test_mode`` and
    ``scan_en`` to 1 and shift at up to 100 MHz. The scan flops have only an
    inverted output, so a chain may invert; the chain report in the build
-   (``reports/scan_chains.txt``) gives each chain's length and order.
+   (``reports/scan_chains.txt``) gives each chain's length and order in
+   revision A. Revision B adds its new flops to existing chains, so its chains
+   are one flop longer in each cluster's chain that takes the cancel flop and
+   up to 25 flops longer in the top's segment that takes the new registers.
 
 Power
    The tile's supply mesh is on M8 (horizontal) and M9 (vertical). Feed both

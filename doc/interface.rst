@@ -12,6 +12,11 @@ This document gives everything that is visible at the tile's ports and in its
 registers. It is written so that a testbench can be built from it alone. All
 times are in rising edges of ``clk`` unless stated otherwise.
 
+It covers two revisions. Revision A is the base tile. Revision B adds a
+breakpoint that stops the tile in the middle of an emulated cycle, and a sticky
+flag that records the stop. It is described in `Revision B`_, and wherever the
+rest of this document differs in revision B, the text says so.
+
 Ports
 -----
 
@@ -171,9 +176,10 @@ have no asynchronous reset.
      - What it leaves alone
    * - ``rst_n``
      - The sequencer, the control registers (``CONTROL``, ``LAST_STEP``,
-       ``CYCLES``), every pipeline valid bit, the step-path registers (result,
-       result copy, network, lane and link registers, all to 0), the window
-       engines and the AXI clock divider's phase.
+       ``CYCLES``, and in revision B ``BREAKPOINT`` and ``STOP``), every
+       pipeline valid bit, the step-path registers (result, result copy,
+       network, lane and link registers, all to 0), the window engines and the
+       AXI clock divider's phase. In revision B it also ends a stop.
      - The AXI4-Lite slave, the value stacks, the SRAM contents.
    * - ``rst_axi_n``
      - The AXI4-Lite slave's handshake and response state.
@@ -348,12 +354,14 @@ is issued, emulated cycles follow each other with no idle cycle.
 
 ``step_sync`` while the sequencer issues any step but the last is ignored. The
 chip raises ``step_sync`` once per emulated cycle, on the same edge in every
-tile, so all tiles start every emulated cycle together. Clearing ``run``
-never cuts an emulated cycle short: the cycle in progress runs to
-``LAST_STEP``, and the next ``step_sync`` starts nothing. ``LAST_STEP`` is
-compared with the issued step on every cycle; a write during an emulated cycle
-applies to the steps not yet issued, and a value below the current step ends
-the cycle after the current step.
+tile, so all tiles start every emulated cycle together. In revision A,
+clearing ``run`` never cuts an emulated cycle short. The cycle in progress
+runs to ``LAST_STEP``, and the next ``step_sync`` starts nothing. In revision
+B, clearing ``run`` while steps are issued stops the tile in the middle of the
+cycle, and the sequencer has two more rules (see `Revision B`_).
+``LAST_STEP`` is compared with the issued step on every cycle; a write during
+an emulated cycle applies to the steps not yet issued, and a value below the
+current step ends the cycle after the current step.
 
 Timing
 ------
@@ -416,8 +424,8 @@ DECERR, whatever the strobes.
    * - 2
      - SLVERR
      - A write to a read-only register; a window access while the tile is not
-       idle, or one that met a fetch; an access that met a core reset. The
-       access changes nothing.
+       idle (in revision B also while it is stopped), or one that met a fetch;
+       an access that met a core reset. The access changes nothing.
    * - 3
      - DECERR
      - An address that is not in the map below. The access changes nothing,
@@ -483,12 +491,13 @@ Registers
      - ``ID``
      - RO
      - see fields
-     - [7:0] ``PROCESSORS``; [15:8] clusters (4); [23:16] version (1); [31:24] 0
+     - [7:0] ``PROCESSORS``; [15:8] clusters (4); [23:16] version (1 in
+       revision A, 2 in revision B); [31:24] 0
    * - ``0x04``
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``run``; other bits read 0
+     - [0] ``run``, in revision B also cleared by a stop; other bits read 0
    * - ``0x08``
      - ``LAST_STEP``
      - RW
@@ -499,18 +508,36 @@ Registers
      - RO
      - 0
      - [0] ``issuing``, the sequencer issues a step this cycle; [1] ``busy``,
-       a step is issued or in flight; other bits 0
+       a step is issued or in flight, or in revision B the tile is stopped;
+       [2] ``stopped`` (revision B), the tile
+       is stopped in the middle of an emulated cycle; other bits 0
    * - ``0x10``
      - ``CYCLES``
      - RO
      - 0
-     - Emulated cycles started since reset, modulo 2^32
+     - Revision A: emulated cycles started since reset. Revision B: emulated
+       cycles whose step 0 has executed since reset. Modulo 2^32 in both.
+   * - ``0x14``
+     - ``BREAKPOINT`` (revision B)
+     - RW
+     - 0
+     - [7:0] ``STEP``, written by byte 0; [8] ``ENABLE``, written by byte 1;
+       other bits read 0
+   * - ``0x18``
+     - ``STOP`` (revision B)
+     - RW1C, RO
+     - 0
+     - [0] ``flag``, set by every stop and cleared by a write of 1 with byte
+       strobe 0; [15:8] ``STEP``, read-only, the step of the most recent stop;
+       other bits read 0
 
-Every other offset in the register range gives DECERR. Control registers are
-core-domain flops that only ``rst_n`` resets. A write to ``CONTROL`` or
-``LAST_STEP`` takes effect in the core within four core cycles of
-``axi_awready``. Reads of ``STATUS`` and ``CYCLES`` return a value sampled
-while the access is served.
+Every other offset in the register range gives DECERR, and in revision A so do
+``0x14`` and ``0x18``. Control registers are core-domain flops that only
+``rst_n`` resets. A write to ``CONTROL``, ``LAST_STEP``, ``BREAKPOINT`` or
+``STOP`` takes effect in the core within four core cycles of ``axi_awready``.
+Reads of ``STATUS``, ``CYCLES`` and ``STOP`` return a value sampled while the
+access is served. Every write to ``STOP`` returns OKAY, and only a 1 in bit 0
+with byte strobe 0 set has an effect.
 
 SRAM windows
 ------------
@@ -518,7 +545,8 @@ SRAM windows
 The instruction and schedule SRAMs are single-port, and the fetch owns every
 SRAM's port whenever a step is in its pipeline. The windows are therefore
 served only while the tile is idle: no step issued and none in flight
-(``STATUS.busy`` = 0).
+(``STATUS.busy`` = 0) and, in revision B, not stopped (``STATUS.stopped`` =
+0).
 
 A window write changes one 32-bit word of a 128-bit row: the row is read,
 the bytes enabled by ``axi_wstrb`` are replaced, and the row is written back,
@@ -532,6 +560,8 @@ because the SRAM has no write mask. A window read returns one word.
    * - Tile idle, and no step is issued until the access completes
      - OKAY; the write lands, or the read returns the word.
    * - ``STATUS.busy`` = 1 when the access is served
+     - SLVERR, nothing changes, no SRAM is touched.
+   * - ``STATUS.stopped`` = 1 when the access is served (revision B)
      - SLVERR, nothing changes, no SRAM is touched.
    * - A step is issued while the access is in progress (``step_sync`` with
        ``run`` set)
@@ -561,6 +591,194 @@ cycles.
 
 An access presented in the first AXI cycle after a reset ends is accepted as
 soon as both domains are out of reset, and completes normally.
+
+Revision B
+----------
+
+Revision B lets you stop the tile after any step of an emulated cycle, read its
+registers and let it carry on, with no step lost or repeated. You choose the
+step with ``BREAKPOINT``, or stop the tile within a few steps by clearing
+``run``. The tile records each stop in ``STOP``. The registers are listed in
+`Registers`_.
+
+With ``BREAKPOINT.ENABLE`` at its reset value of 0, revision B runs every
+program as revision A does, as long as software never clears ``run``
+while steps are issued. Three differences still show in the registers:
+``ID`` reads version 2, ``CYCLES`` counts a cycle five edges later (when its
+step 0 executes), and offsets ``0x14`` and ``0x18`` are registers.
+
+Stopping at a breakpoint
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+To stop after step ``s``, write ``BREAKPOINT`` with ``STEP`` = ``s`` and
+``ENABLE`` = 1. The sequencer compares every step it issues with ``STEP``, and
+a match marks that step as the stop step. The mark travels with the step
+through the pipeline, and the marked step executes normally. Its execute edge
+is the stop edge, at which the tile stops:
+
+* The sequencer issues nothing, and its step register holds ``s``.
+* The steps behind ``s`` that are already issued (up to four) are cancelled in
+  the top and in every cluster before they execute. No step-path register
+  loads for them and no stack is written.
+* ``CONTROL.run`` is cleared, so that the chip's next ``step_sync`` cannot
+  resume the tile before software has seen the stop.
+* ``STATUS.stopped`` and ``STOP.flag`` are set, and ``STOP.STEP`` reads ``s``.
+
+While the tile is stopped, every step-path register holds its value after step
+``s``. In particular ``link_out`` holds the value of step ``s``, and the result
+registers hold the results that step ``s + 1`` will forward. The SRAMs are not
+frozen with data in flight, and the cancelled steps are fetched again on
+resume. During a stop ``STATUS.issuing`` reads 0 and ``STATUS.busy`` reads 1,
+because the windows are closed.
+
+A step is marked only while no other stop is in flight, that is while none of
+the steps issued in the four edges before it is marked. The compare uses
+``BREAKPOINT`` as it is at the step's issue, so a write takes effect from the
+next issued step. A ``STEP`` above ``LAST_STEP`` never matches.
+
+Stopping by clearing run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision B, clearing ``run`` while steps are issued stops the tile in the
+same way. The step marked is the step that the sequencer issues at the edge at
+which the write lands in the core, and the tile stops after it executes, five
+edges later. A write that lands while the sequencer is idle, or after it has
+issued the last step of the cycle, marks nothing. That cycle ends as in
+revision A and ``STATUS.stopped`` stays 0.
+
+Because a write lands within four core cycles of ``axi_awready``, you cannot
+choose the step at which a run-clear stop falls. Use the breakpoint when the
+step matters. ``STOP.STEP`` tells you where the tile stopped.
+
+Resuming
+~~~~~~~~
+
+To resume, set ``CONTROL.run``. The tile resumes at the next ``step_sync``
+sampled with ``run`` = 1, and ``STATUS.stopped`` clears at that edge:
+
+* If the stopped step ``s`` is below ``LAST_STEP``, the sequencer issues
+  ``s + 1``. The emulated cycle continues and ``CYCLES`` does not count.
+* Otherwise the sequencer starts a new emulated cycle at step 0, which
+  ``CYCLES`` counts when step 0 executes.
+
+The compare with ``LAST_STEP`` uses its value at the resume edge. A
+``step_sync`` sampled while ``run`` = 0 leaves the tile stopped. The earliest
+resume is a ``step_sync`` sampled at the edge after the stop edge. A
+``step_sync`` at the stop edge itself starts nothing, because the stop takes
+priority.
+
+The breakpoint does not fire on resume, because the resumed step is ``s + 1``.
+It fires again when step ``STEP`` is issued again, normally in the next
+emulated cycle. To advance one step at a time, write ``STEP`` = ``s + 1`` (or
+0 after the last step) before each resume.
+
+In revision B the sequencer decides at every edge in this order:
+
+1. If the core is in reset: nothing.
+2. Else if a marked step executes at this edge: nothing, and the step
+   register takes the marked step.
+3. Else if the tile is stopped, ``step_sync`` is 1 and ``run`` is 1: step
+   ``s + 1``, or step 0 if ``s >= LAST_STEP``.
+4. Else if the tile is not stopped, ``step_sync`` is 1, ``run`` is 1, and the
+   sequencer is idle or is issuing its last step in the current cycle: step 0.
+5. Else if it is issuing step ``s`` and ``s < LAST_STEP``: step ``s + 1``.
+6. Else nothing (idle, or stopped).
+
+Timing of a stop
+~~~~~~~~~~~~~~~~
+
+The table follows a marked step ``s`` issued at edge ``k``, with the sequencer
+issuing steps behind it. Stage names are those of `Timing`_.
+
+.. list-table:: Stop pipeline (marked step issued at edge ``k``)
+   :header-rows: 1
+
+   * - Edge
+     - Top
+     - Clusters
+   * - ``k``
+     - The sequencer register takes ``s``. In the cycle that follows, ``s``
+       is compared with ``BREAKPOINT`` and ``run`` and marked.
+     -
+   * - ``k + 1``
+     - The first mark register takes the mark and the stop step register
+       takes ``s``. ``s + 1`` is issued.
+     - Input register takes ``s``.
+   * - ``k + 2``
+     - Second mark register. ``s + 2`` is issued.
+     - ``s`` in F3.
+   * - ``k + 3``
+     - Third mark register. ``s + 3`` is issued.
+     - ``s`` in D.
+   * - ``k + 4``
+     - Fourth mark register, which drives the cancel to every cluster's
+       ``spare_in[0]`` in the cycle that follows. ``s + 4`` is issued.
+     - ``s`` in E, ``s + 1`` in D.
+   * - ``k + 5``
+     - Stop edge. ``s`` executes. Nothing is issued, the step register takes
+       ``s``, and the valid bits of ``s + 1`` to ``s + 4`` are cleared.
+       ``run`` is cleared, and ``STATUS.stopped`` and ``STOP.flag`` are set.
+     - ``s`` executes. The cancel register takes 1.
+   * - ``k + 6``
+     - Earliest resume: a ``step_sync`` sampled here issues ``s + 1``, which
+       executes at ``k + 11``. ``run`` is 1 here only if a ``CONTROL`` write
+       set it at the stop edge.
+     - The execute of ``s + 1`` is suppressed, and the valid bits of
+       ``s + 2`` to ``s + 4`` are cleared.
+
+``STOP.STEP`` changes at ``k + 1``, four edges before the flag is set, so read
+``STOP`` once ``STATUS.stopped`` is 1 when you need the flag and the step to
+belong to the same stop.
+
+Windows and resets during a stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window access while ``STATUS.stopped`` = 1 completes with SLVERR and changes
+nothing, as while the tile is busy. Register accesses are served as usual. To
+load or change the program, let the tile finish its cycle first, or reset the
+core.
+
+``rst_n`` alone during a stop resets the whole core side. The tile leaves the
+stop and is idle, with ``STATUS.stopped``, ``BREAKPOINT``, ``STOP`` and ``run``
+at 0.
+``rst_axi_n`` alone during a stop resets the AXI slave as in revision A and
+leaves the tile stopped.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Outcomes of requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The breakpoint matches the step on which the clear of ``run`` lands
+     - One stop, after that step.
+   * - ``run`` is cleared, or the breakpoint matches, while a stop is in
+       flight
+     - No second mark. The tile stops once, after the step marked first.
+   * - ``STEP`` = 0
+     - The tile stops after step 0 and resumes at step 1.
+   * - ``STEP`` = ``LAST_STEP``
+     - The tile stops after the last step. Resume starts a new emulated cycle
+       at step 0, counted once.
+   * - ``STEP`` above ``LAST_STEP``
+     - Never fires.
+   * - Stop on the wrap (``step_sync`` on the last issued step, ``STEP`` =
+       ``LAST_STEP``)
+     - Steps 0 to 3 of the new cycle, already issued, are cancelled and not
+       counted. Resume starts the new cycle at step 0, counted once.
+   * - A ``CONTROL`` write lands at the stop edge
+     - The write wins. If it sets ``run``, the next ``step_sync`` resumes the
+       tile.
+   * - A ``CONTROL`` write that sets ``run`` lands while a stop is in flight
+     - The stop clears ``run`` at the stop edge. Set ``run`` again to resume.
+   * - A write of 1 to ``STOP.flag`` lands in the cycle in which a stop sets it
+     - The flag stays set.
+   * - ``rst_n`` alone during a stop
+     - The stop ends and the core side resets, see above.
+   * - ``rst_axi_n`` alone during a stop
+     - The tile stays stopped.
 
 Cluster ports
 -------------
@@ -625,11 +843,18 @@ output comes from a register.
      - in, out
      - 4
      - Four scan chains; ``scan_out`` tied low in the RTL.
-   * - ``spare_in``, ``spare_out``
+   * - ``spare_in[0]``
+     - in
+     - 1
+     - Revision A: reserved, unused. Revision B: cancel, driven from the top's
+       fourth stop mark (see `Timing of a stop`_). The cluster registers it,
+       and while the register is 1 it suppresses the execute in progress and
+       clears its pipeline valid bits.
+   * - ``spare_in[3:1]``, ``spare_out``
      - in, out
-     - 4
-     - Reserved for engineering changes. ``spare_in`` is unused and
-       ``spare_out`` is 0 in this revision.
+     - 3, 4
+     - Reserved for engineering changes. ``spare_in[3:1]`` is unused and
+       ``spare_out`` is 0 in both revisions.
 
 The cluster accepts a new request only after ``load_done`` of the previous
 one. A request with an SRAM number at or above ``ceil(PROCESSORS / 2)`` is not

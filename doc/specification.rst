@@ -12,7 +12,9 @@ cycle, and an emulated design cycle takes up to 256 cycles.
 What is visible at the ports and registers is specified in the tile interface
 document. This document is the implementation plan: structure, sizes, clocks,
 floorplan and budgets. The design review table records the faults that were
-found in the plan and the test or run that covers each.
+found in the plan and the test or run that covers each. Everything up to
+`ECO readiness`_ describes revision A, which revision B keeps except where
+`Revision B`_ says otherwise.
 
 Structure
 ---------
@@ -261,6 +263,21 @@ The static IR-drop limit of 3% per rail is shared as 1.0% inside the cluster
 and 2.0% from the tile's feed points to the cluster pins and top cells. Each
 SRAM is counted at 4 mW.
 
+The tile's drop peaks at the clusters, not in the band. The solver takes each
+cluster's current in at the middle of each of its M6 supply straps, and the
+worst points are there, at ``u_cluster_3`` on VDD and ``u_cluster_2`` on VSS,
+fed through the pair of M7 stacks that stands beside each strap's middle.
+With the clusters at 54.3 mW each, they read 1.95% and 1.90% of the 2.0%
+share. The top's own cells in the band draw about a tenth of the tile's power
+and sit between bump columns, so they move the peak little. Revision B adds
+about 1.5% to the top's cells and nothing to the clusters' current, which
+leaves the peak where it is. If the drop grows, for example with more
+cluster power, the grid must change in the base layout, since an engineering
+change may not touch it. The first change to try is a second pair of M7
+stacks beside the middle of each cluster strap, where the current enters,
+and then bumps closer to the north clusters' feed points, judged each time
+by the sign-off drop check at the tile.
+
 Timing budgets
 --------------
 
@@ -327,7 +344,8 @@ Sticky stop flag
 
 The new flops join existing clock leaves and scan chains. Room is left next
 to the sequencer, the AXI registers and each cluster's valid and enable logic.
-At most 2% of each level's cells may be added or moved.
+At most 2% of each level's cells may be added or moved. `Revision B`_ gives the
+changes as built.
 
 Starting linked tiles
 ---------------------
@@ -335,5 +353,163 @@ Starting linked tiles
 ``step_sync`` is common to all tiles and ``run`` is a register in each. When
 software sets ``run`` in several linked tiles, the chip must withhold
 ``step_sync`` until every tile's write has landed, or one tile starts an
-emulated cycle before the others. Clearing ``run`` stops each tile at the end
-of the emulated cycle in progress, so tiles always stop on the same boundary.
+emulated cycle before the others. In revision A, clearing ``run`` stops each
+tile at the end of the emulated cycle in progress, so tiles always stop on the
+same boundary. Revision B changes this, see `Linked tiles in revision B`_.
+
+Revision B
+----------
+
+Revision B is revision A with two engineering changes, made by hand on the
+routed databases: ECO 1, the mid-cycle stop with a breakpoint, and ECO 2, the
+sticky stop flag. Their behaviour is specified in the interface document.
+
+The RTL of revision A in ``rtl/`` stays frozen. Each change is a patch to it,
+``eco/eco1/rtl.patch`` and ``eco/eco2/rtl.patch`` (which applies on top of
+the first), and ``make rev-b-sources`` applies them to copies in
+``build/rev_b1`` (ECO 1 alone) and ``build/rev_b`` (both). The ECO 1 copy is a
+check point and not a product. In it, offset ``0x18`` still gives DECERR.
+
+Because the gates are added by hand, the RTL change keeps to a fixed shape.
+Every register of revision A keeps its name and its clock, and no clock gate
+is added. Each new register with an enable holds through a multiplexer on the
+ungated core clock, taken from an existing leaf of the clock tree next to it.
+The new flops are stitched into their level's existing scan chains.
+
+.. list-table:: Registers added in revision B
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Flops
+     - Change
+     - Purpose
+   * - ``stop_marks[4:1]``
+     - ``sequencer``
+     - 4
+     - ECO 1
+     - The stop mark, carried with its step from issue to execute.
+       ``stop_marks[4]`` is the stop, and also the cancel sent to the clusters.
+   * - ``stop_step``
+     - ``sequencer``
+     - 8
+     - ECO 1
+     - The marked step, loaded with the mark. The step register reloads it at
+       the stop edge, and ``STOP.STEP`` reads it.
+   * - ``stopped``
+     - ``sequencer``
+     - 1
+     - ECO 1
+     - Set at the stop edge, cleared at the resume edge.
+   * - ``breakpoint``, ``breakpoint_enable``
+     - ``control_registers``
+     - 9
+     - ECO 1
+     - ``BREAKPOINT``.
+   * - ``step_zero[4:3]``
+     - ``schedule_fetch``
+     - 2
+     - ECO 1
+     - ``fetch_address == 0``, carried to stage 4 beside ``stage_valid``,
+       which gives the strobe for the cycle count at the execute of step 0.
+   * - ``stop_flag``
+     - ``control_registers``
+     - 1
+     - ECO 2
+     - ``STOP.flag``.
+   * - ``cancel``
+     - ``cluster``
+     - 1
+     - ECO 1
+     - ``spare_in[0]`` registered at the cluster's edge.
+
+The gates that change are these:
+
+* In the sequencer, the mark compares the issued step with the breakpoint
+  and with ``run``. ``issue_valid`` takes the stop and the resume into its
+  next state, ``issue_step`` takes ``stop_step`` and the resume into its input
+  multiplexer, and the enable of the existing step clock gate widens to the
+  stop and the resume.
+* In the control registers, the stop clears ``run`` unless a ``CONTROL``
+  write lands at the same edge. The enable of the existing ``cycles`` clock
+  gate becomes the step-0 execute strobe, and the read multiplexer gains
+  ``BREAKPOINT``, ``STATUS[2]``, ID version 2 and, with ECO 2, ``STOP``.
+* In the schedule fetch, the stop clears ``stage_valid[4:1]``.
+* At the top level, ``stop_marks[4]`` drives ``spare_in[0]`` of all four
+  clusters, and the access engine's busy input becomes ``busy | stopped``, so
+  that a window access during a stop is refused as while busy.
+* In the cluster, ``reset | cancel`` clears ``input_valid``, ``read_valid``,
+  ``decode_valid`` and ``execute_valid``, and ``execute_step = execute_valid
+  & ~cancel`` replaces ``execute_valid`` in ``execute_load`` (the result and
+  output clock gates) and in the enables of the 64 stack row gates. Nothing
+  else in the cluster changes, and ``spare_in[3:1]`` and ``spare_out`` stay
+  unused.
+
+The cancel leaves the top from a flop and enters the cluster at a flop, like
+``fetch_valid``, so it is timed within the cluster's 0.60 ns input budget. It
+is launched from ``stop_marks[4]``, one edge ahead of the stop edge, so that
+the cluster registers it at the stop edge and masks the execute of the next
+step. In the synthesized cluster the path from ``spare_in[0]`` to ``cancel``
+has 449 ps of setup slack against that budget. The abstract view of revision
+A's cluster has no timing arc on ``spare_in``, so the top's half of the path
+can be timed only with the cluster's views after the change.
+
+At most 2% of each level's cells may be added or moved. Synthesis of each
+revision with the flow's script gives these counts, before scan. The top's
+count leaves out the clusters.
+
+.. list-table:: Cells by revision (synthesis)
+   :header-rows: 1
+
+   * - Level
+     - Revision A
+     - ECO 1
+     - Revision B
+     - Added
+     - Limit
+   * - Top (cells)
+     - 9,858
+     - 9,956
+     - 9,960
+     - 102 (1.0%)
+     - 197
+   * - Top (flops)
+     - 1,182
+     - 1,206
+     - 1,207
+     - 25
+     -
+   * - Cluster (cells)
+     - 20,025
+     - 20,056
+     - 20,056
+     - 31 (0.2%)
+     - 400
+   * - Cluster (flops)
+     - 3,380
+     - 3,381
+     - 3,381
+     - 1
+     -
+
+Both levels keep their 10 and 90 clock gates.
+
+Linked tiles in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write lands in each tile at its own edge, up to four core cycles apart, so
+two rules keep linked tiles in lock step through a stop:
+
+* Linked tiles stop on one common breakpoint. Write the same ``BREAKPOINT``
+  to every linked tile only while they are idle, or stopped with
+  ``step_sync`` withheld. A breakpoint written while the tiles run could land
+  before its step in one tile and after it in another, which then stops in
+  the next emulated cycle.
+* A stop by clearing ``run`` is for one tile, or for tiles whose links are
+  idle. Cleared in several running tiles, ``run`` lands on different steps,
+  and the tiles stop at different steps.
+
+Since every stop clears ``run``, the tiles stay stopped until software has set
+``run`` in each of them. Resume them as you start them, by withholding
+``step_sync`` until every write has landed, so that they all resume on the
+same edge at the same step.
