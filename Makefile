@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/cluster.mk
 -include flow/tile.mk
 include flow/checks.mk
+include flow/revision_b.mk
 
 .PHONY: all
 all: cluster-placed

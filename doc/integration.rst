@@ -105,9 +105,9 @@ Scan
    ``scan_en`` to 1 and shift at up to 100 MHz. The scan flops have only an
    inverted output, so a chain may invert; the chain report in the build
    (``reports/scan_chains.txt``) gives each chain's length and order in
-   revision A. Revision B adds its new flops to existing chains, so its chains
-   are one flop longer in each cluster's chain that takes the cancel flop and
-   up to 25 flops longer in the top's segment that takes the new registers.
+   revision A. Revision B adds its new flops to existing chains: each
+   cluster's cancel flop to one of its chains, the stop's 24 registers to one
+   segment of the top and the stop flag to another.
 
 Power
    The tile's supply mesh is on M8 (horizontal) and M9 (vertical). Feed both

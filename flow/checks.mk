@@ -83,7 +83,8 @@ check-reset-bad: $(CHECKS_DIR)/reset_damaged/files.f
 SCAN_TOP ?= cluster
 SCAN_NETLISTS ?= build/cluster/6_place.v
 SCAN_REPORT ?= build/cluster/reports/scan_chains.txt
-SCAN_DIR = $(CHECKS_DIR)/scan_$(SCAN_TOP)
+SCAN_NAME ?= $(SCAN_TOP)
+SCAN_DIR = $(CHECKS_DIR)/scan_$(SCAN_NAME)
 
 # Trace the chains of $(2) into folder $(1) and list the bench's files
 define scan_setup

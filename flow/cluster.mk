@@ -149,7 +149,8 @@ CLUSTER_MAX_UTILIZATION ?= 60
 CLUSTER_MAX_SLVT_PCT ?= 35
 CLUSTER_MAX_INSERTION_PS ?= 250
 CLUSTER_MAX_SKEW_PS ?= 50
-CLUSTER_CHECK_DIR := $(CLUSTER_DIR)/own_checks
+CHECK_CLUSTER_DIR ?= $(CLUSTER_DIR)
+CLUSTER_CHECK_DIR = $(CHECK_CLUSTER_DIR)/own_checks
 OWN_VERDICT := ^(utilization|vt share|clock tree)
 
 cluster_utilization = DEF=$(1) MAX_UTILIZATION=$(CLUSTER_MAX_UTILIZATION) $(OPENROAD) scripts/check_utilization.tcl
@@ -166,13 +167,13 @@ own_check_bad = if $(1) > $(2) 2>&1; then grep -E "$(OWN_VERDICT)" $(2); echo "p
 
 .PHONY: cluster-own-checks cluster-own-checks-bad
 
-cluster-own-checks: $(CLUSTER_DIR)/final.def $(CLUSTER_DIR)/final.v
+cluster-own-checks: $(CHECK_CLUSTER_DIR)/final.def $(CHECK_CLUSTER_DIR)/final.v
 	@mkdir -p $(CLUSTER_CHECK_DIR)
-	@$(call own_check,$(call cluster_utilization,$(CLUSTER_DIR)/final.def),$(CLUSTER_CHECK_DIR)/utilization.log)
-	@$(call own_check,$(call cluster_vt_share,$(CLUSTER_DIR)/final.v),$(CLUSTER_CHECK_DIR)/vt_share.log)
-	@$(call own_check,$(call cluster_clock_tree,$(CLUSTER_DIR)/final.def,ss,$(SS_LIBS),$(CLUSTER_CHECK_DIR)/clock_ss.log),$(CLUSTER_CHECK_DIR)/clock_ss.log)
-	@$(call own_check,$(call cluster_clock_tree,$(CLUSTER_DIR)/final.def,tt,$(TT_LIBS),$(CLUSTER_CHECK_DIR)/clock_tt.log),$(CLUSTER_CHECK_DIR)/clock_tt.log)
-	@$(call own_check,$(call cluster_clock_tree,$(CLUSTER_DIR)/final.def,ff,$(FF_LIBS),$(CLUSTER_CHECK_DIR)/clock_ff.log),$(CLUSTER_CHECK_DIR)/clock_ff.log)
+	@$(call own_check,$(call cluster_utilization,$(CHECK_CLUSTER_DIR)/final.def),$(CLUSTER_CHECK_DIR)/utilization.log)
+	@$(call own_check,$(call cluster_vt_share,$(CHECK_CLUSTER_DIR)/final.v),$(CLUSTER_CHECK_DIR)/vt_share.log)
+	@$(call own_check,$(call cluster_clock_tree,$(CHECK_CLUSTER_DIR)/final.def,ss,$(SS_LIBS),$(CLUSTER_CHECK_DIR)/clock_ss.log),$(CLUSTER_CHECK_DIR)/clock_ss.log)
+	@$(call own_check,$(call cluster_clock_tree,$(CHECK_CLUSTER_DIR)/final.def,tt,$(TT_LIBS),$(CLUSTER_CHECK_DIR)/clock_tt.log),$(CLUSTER_CHECK_DIR)/clock_tt.log)
+	@$(call own_check,$(call cluster_clock_tree,$(CHECK_CLUSTER_DIR)/final.def,ff,$(FF_LIBS),$(CLUSTER_CHECK_DIR)/clock_ff.log),$(CLUSTER_CHECK_DIR)/clock_ff.log)
 
 # Damaged inputs: rows cut to a tenth, every RVT cell made SLVT, and the placed
 # layout, which has no clock tree

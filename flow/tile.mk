@@ -188,11 +188,14 @@ tile-signoff: $(TILE_DIR)/final.gds
 
 # Flat checks across the hierarchy: both levels' routed netlists and parasitics, the cluster's
 # read once for each copy, one session for each mode and corner
-TILE_FLAT_DIR := $(TILE_DIR)/flat
+# The checked layouts are the base's unless CHECK_TILE_DIR and CHECK_CLUSTER_DIR name others
+CHECK_TILE_DIR ?= $(TILE_DIR)
+CHECK_CLUSTER_DIR ?= $(CLUSTER_DIR)
+TILE_FLAT_DIR = $(CHECK_TILE_DIR)/flat
 TILE_FLAT_LIBS_ss := $(SS_LIBS)
 TILE_FLAT_LIBS_tt := $(TT_LIBS)
 TILE_FLAT_LIBS_ff := $(FF_LIBS)
-TILE_FLAT_INPUTS := $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef
+TILE_FLAT_INPUTS = $(CHECK_TILE_DIR)/final.v $(CHECK_TILE_DIR)/final.spef $(CHECK_CLUSTER_DIR)/final.v $(CHECK_CLUSTER_DIR)/final.spef
 TILE_MAX_INSERTION_PS ?= 595
 TILE_MAX_AXI_INSERTION_PS ?= 714
 TILE_MAX_SKEW_PS ?= 100
@@ -200,8 +203,8 @@ TILE_MAX_PIN_SKEW_PS ?= 30
 
 # Environment of one flat session: $(1) tile netlist, $(2) SDC, $(3) corner, $(4) mode
 tile_flat_env = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" FLAT_LEFS="$(LEF_DIR)/fakeram_256x128.lef" \
-  FLAT_LIBS="$(TILE_FLAT_LIBS_$(3))" TOP_NETLIST=$(1) TOP_SPEF=$(TILE_DIR)/final.spef \
-  BLOCK_NETLIST=$(CLUSTER_DIR)/final.v BLOCK_SPEF=$(CLUSTER_DIR)/final.spef \
+  FLAT_LIBS="$(TILE_FLAT_LIBS_$(3))" TOP_NETLIST=$(1) TOP_SPEF=$(CHECK_TILE_DIR)/final.spef \
+  BLOCK_NETLIST=$(CHECK_CLUSTER_DIR)/final.v BLOCK_SPEF=$(CHECK_CLUSTER_DIR)/final.spef \
   BLOCK_INSTANCES="u_cluster_0 u_cluster_1 u_cluster_2 u_cluster_3" FLAT_SDC=$(2) \
   FLAT_CORNER=$(3) FLAT_MODE=$(4) FLAT_OUT=$(TILE_FLAT_DIR) \
   MAX_INSERTION_CORE=$(TILE_MAX_INSERTION_PS) MAX_INSERTION_AXI=$(TILE_MAX_AXI_INSERTION_PS) \
@@ -219,14 +222,14 @@ tile-flat-timing: $(TILE_FLAT_INPUTS)
 	@mkdir -p $(TILE_FLAT_DIR)
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,ss tt ff,echo "flat timing: $(mode) at $(corner)"; \
-	  $(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/timing_$(mode)_$(corner).log,$(call tile_flat_env,$(TILE_DIR)/final.v,constraints/tile.$(mode).sdc,$(corner),$(mode)),flat timing))) \
+	  $(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/timing_$(mode)_$(corner).log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,constraints/tile.$(mode).sdc,$(corner),$(mode)),flat timing))) \
 	exit $$failed
 
 tile-flat-clock: $(TILE_FLAT_INPUTS)
 	@mkdir -p $(TILE_FLAT_DIR)
 	@failed=0; \
 	$(foreach corner,ss tt ff,echo "flat clock: $(corner)"; \
-	  $(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/clock_$(corner).log,$(call tile_flat_env,$(TILE_DIR)/final.v,constraints/tile.func.sdc,$(corner),func),flat clock)) \
+	  $(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/clock_$(corner).log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,constraints/tile.func.sdc,$(corner),func),flat clock)) \
 	exit $$failed
 
 # Damaged inputs, which both checks must judge and fail: a core clock of 700 ps, and a tile whose
@@ -235,10 +238,10 @@ tile-flat-bad: $(TILE_FLAT_INPUTS)
 	@mkdir -p $(TILE_FLAT_DIR)/bad
 	sed -E 's/^(create_clock .*-period) 1111/\1 700/' constraints/tile.func.sdc > $(TILE_FLAT_DIR)/bad/tile.func.sdc
 	sed -E 's/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ (clock_(trunk|top_tap|delay)[_0-9]* )/\1BUFx2_ASAP7_75t_R \2/' \
-	  $(TILE_DIR)/final.v > $(TILE_FLAT_DIR)/bad/final.v
+	  $(CHECK_TILE_DIR)/final.v > $(TILE_FLAT_DIR)/bad/final.v
 	@grep -q "BUFx2_ASAP7_75t_R clock_trunk_" $(TILE_FLAT_DIR)/bad/final.v || { echo "flat bad: the trunk was not found in the netlist"; exit 1; }
 	@failed=0; \
-	$(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/bad/timing.log,$(call tile_flat_env,$(TILE_DIR)/final.v,$(TILE_FLAT_DIR)/bad/tile.func.sdc,ss,func),flat timing) \
+	$(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/bad/timing.log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,$(TILE_FLAT_DIR)/bad/tile.func.sdc,ss,func),flat timing) \
 	$(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/bad/clock.log,$(call tile_flat_env,$(TILE_FLAT_DIR)/bad/final.v,constraints/tile.func.sdc,ss,func),flat clock) \
 	status=0; \
 	grep -q "^flat timing.*FAIL setup" $(TILE_FLAT_DIR)/bad/timing.log || { echo "flat timing passed a 700 ps clock"; status=1; }; \
@@ -250,13 +253,13 @@ tile-flat-bad: $(TILE_FLAT_INPUTS)
 # SLVT share of the tile's own cells (the clusters count in their own check), and the
 # same check on the netlist with every RVT cell made SLVT, which it must fail
 TILE_MAX_SLVT_PCT ?= 35
-TILE_CHECK_DIR := $(TILE_DIR)/own_checks
+TILE_CHECK_DIR = $(CHECK_TILE_DIR)/own_checks
 tile_vt_share = python3 scripts/check_vt_share.py $(1) --max-pct $(TILE_MAX_SLVT_PCT)
 
-tile-vt-share: $(TILE_DIR)/final.v
+tile-vt-share: $(CHECK_TILE_DIR)/final.v
 	@mkdir -p $(TILE_CHECK_DIR)
-	@$(call own_check,$(call tile_vt_share,$(TILE_DIR)/final.v),$(TILE_CHECK_DIR)/vt_share.log)
-	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_DIR)/final.v > $(TILE_CHECK_DIR)/slvt.v
+	@$(call own_check,$(call tile_vt_share,$(CHECK_TILE_DIR)/final.v),$(TILE_CHECK_DIR)/vt_share.log)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_TILE_DIR)/final.v > $(TILE_CHECK_DIR)/slvt.v
 	@$(call own_check_bad,$(call tile_vt_share,$(TILE_CHECK_DIR)/slvt.v),$(TILE_CHECK_DIR)/vt_share_bad.log)
 	@echo "tile vt share: failed on its damaged input"
 
