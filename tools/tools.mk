@@ -106,13 +106,13 @@ define eq_run
 	   echo "verilog_design1_top: '$(2)'"; \
 	   echo "verilog_design2_top: '$(2)'"; \
 	   echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SS_LIBS) $(addprefix eq/,$(notdir $(5)))))]"; \
-	   echo "mode: replace"; \
+	   echo "mode: $(or $(patsubst mode=%,%,$(filter mode=%,$(7))),replace)"; \
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
 	   echo "hints: ['eq/stages']"; \
 	   echo "constants: {scan_en: 0$(foreach held,$(6),$(comma) $(held): 0)}"; \
-	   $(foreach line,$(7),echo "$(subst =,: ,$(line))";) \
+	   $(foreach line,$(filter-out mode=%,$(7)),echo "$(subst =,: ,$(line))";) \
 	   echo "ignored_cells: [TAPCELL_ASAP7_75t_R]"; \
 	   echo "budget_wall_s: 1800"; \
 	   echo "threads: $(THREADS)"; \
