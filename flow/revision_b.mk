@@ -148,9 +148,10 @@ $(TILE_B1_DIR)/synth.v: $(REV_B1_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(C
 $(TILE_B_DIR)/synth.v: $(REV_B_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
 	$(call synth_run,$(TILE_B_DIR))
 
-# The tile's registers keep their names through both changes, so its proof pairs them
-# one to one; test_mode is held off like scan_en
-TILE_EQ_JOB := registers=paired
+# The tile's proof compares the designs after a few ticks (mode settled): in the default
+# mode the checker paired none of the registers behind the AXI clock divider and gave no
+# answer. test_mode is held off like scan_en.
+TILE_EQ_JOB := mode=settled
 
 # Each change's netlist proved equal to its patched RTL: the cluster and the first tile
 # change against the base with patch 1, the second tile change against the base with both
