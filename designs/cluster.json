@@ -59,6 +59,7 @@
       "+test=phase",
       "+test=window",
       "+test=stacks",
+      "+test=stackcells",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -65,6 +65,7 @@
       "+test=phase",
       "+test=window",
       "+test=stacks",
+      "+test=stackcells",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -388,6 +388,70 @@ package tile_bench_pkg;
       end
     endfunction
 
+    // Value that a step of the stack cell sweep offers to its entry, 0, 1, 1
+    // and 0 in the four quarters
+    function bit stack_cell_offer(int step);
+      return step / STACK_DEPTH == 1 || step / STACK_DEPTH == 2;
+    endfunction
+
+    // Stack cell sweep of 256 rows in four quarters of 64 steps. Every entry
+    // of every stack is written 0 with the write enable set, offered 1 with it
+    // clear, written 1 with it set and offered 0 with it clear. Operand k of
+    // processor p reads port k of stack p + k + 1 at the entry of the step
+    // before. In the quarters with the enable clear, and in the step after
+    // each, the operand at position t mod 4 takes the processor's own last
+    // result and port 0 reads two steps back. Each truth table gives the
+    // offered value when all four operands are as expected and the opposite
+    // otherwise, so one wrong read stays in the results to the end. Half of
+    // the results go out on link_out in the next step. The last step's offer
+    // of 0 to entry 63 has no read after it.
+    function void generate_stack_cell_program();
+      program_rows = 4 * STACK_DEPTH;
+      for (int t = 0; t < program_rows; t++) begin
+        bit write_enable = (t / STACK_DEPTH) % 2 == 0;
+        bit carry = !write_enable || t % (2 * STACK_DEPTH) == 0;
+        int previous = (t + program_rows - 1) % program_rows;
+
+        for (int c = 0; c < CLUSTERS; c++)
+          for (int p = 0; p < PROCESSORS; p++) begin
+            bit [10:0] select [OPERANDS];
+            bit [3:0] expected;
+            bit [15:0] truth_table;
+
+            // Pick each operand and the value it must bring
+            for (int k = 0; k < OPERANDS; k++) begin
+              int lag = carry && k == 0 ? 2 : 1;
+              if (carry && k == t % OPERANDS) begin
+                select[k] = operand_select(SOURCE_FORWARD, p);
+                expected[k] = stack_cell_offer(previous);
+              end else if (t < lag) begin
+                select[k] = operand_select(PROCESSORS, 0);
+                expected[k] = 1'b0;
+              end else begin
+                select[k] = operand_select((p + k + 1) % PROCESSORS, (t - lag) % STACK_DEPTH);
+                expected[k] = (t - lag) / STACK_DEPTH >= 2;
+              end
+            end
+
+            // Offer the quarter's value only when every operand matches
+            truth_table = 16'd1 << expected;
+            if (!stack_cell_offer(t))
+              truth_table = ~truth_table;
+            set_instruction(c, p, t, {3'b000, write_enable, select[3], select[2], select[1], select[0],
+                                      truth_table});
+          end
+
+        // Show processors of the step's parity from every cluster
+        for (int i = 0; i < LINK_WIDTH; i++)
+          set_outbound((t + 1) % program_rows, i, {1'b0, 2'(i / 8), 5'(2 * (i % 8) + t % 2)});
+
+        // Tie the lanes to 0
+        for (int m = 0; m < CLUSTERS; m++)
+          for (int l = 0; l < LANES; l++)
+            program_schedule[m][t][8 * l +: 8] = 8'd160;
+      end
+    endfunction
+
     function void set_outbound(int step, int link_bit, bit [7:0] code);
       if (link_bit < 16)
         program_schedule[link_bit / 4][step][96 + 8 * (link_bit % 4) +: 8] = code;

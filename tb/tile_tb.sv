@@ -176,6 +176,7 @@ module tile_tb;
       "phase": test_phase();
       "window": test_window();
       "stacks": test_stacks();
+      "stackcells": test_stack_cells();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -193,6 +193,21 @@
     check_program_sample(16);
   endtask
 
+  // Every stack cell written 0 and 1 and held with the write enable clear
+  task automatic test_stack_cells();
+    int cycles = 2;
+    bench.generate_stack_cell_program();
+
+    // Allow for the load of all 256 rows, which ends near edge 435,000
+    watchdog_edges = 600000;
+    load_program();
+    start_program(bench.program_rows - 1);
+    $display("tile_tb: stack cell sweep, %0d emulated cycles of %0d steps", cycles, bench.program_rows);
+    run_cycles(cycles);
+    expect_idle_status();
+    check_program_sample(16);
+  endtask
+
   // Registers, responses, strobes and window loads
   task automatic test_load();
     bit [31:0] data;
