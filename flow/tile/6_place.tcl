@@ -8,9 +8,13 @@ load_stage 5_scan_stitch
 # Put a buffer on every port that switches, which sign-off requires wherever a port meets logic
 buffer_ports -inputs -outputs
 
-# Repair slew, capacitance and fanout, then legalize
+# Repair slew, capacitance and fanout, then legalize. The case analysis that holds
+# scan_en low makes its tree a constant, whose slew the repair does not see while
+# sign-off's timer does, so the repair runs with scan_en free, as behind the tree.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -86,9 +86,11 @@ set divider_tolerance 15
 
 # What the shared stages behind the tree take from the level: the SRAM whose input
 # hold they report, the repair's constraints beyond the SDC, and the cells the final
-# netlist leaves out
+# netlist leaves out. The repair frees scan_en, whose tree the case analysis would
+# make a constant that it does not repair, while sign-off's timer finds its slew.
 set sram_master $schedule_master
 proc level_repair_constraints {} {
     set_output_delay {*}[at_mean_arrival axi_clk] -min -$::axi_output_hold_margin [get_ports $::axi_output_ports]
+    unset_case_analysis [get_ports scan_en]
 }
 set netlist_removed_cells $tap_master
