@@ -216,3 +216,14 @@ handoff: tile-b-cluster-views
 	$(MAKE) cluster-routed cluster-views tile-routed tile-views tile-b
 	$(call handoff_revision,$(HANDOFF_DIR)/a,$(CLUSTER_DIR),$(TILE_DIR))
 	$(call handoff_revision,$(HANDOFF_DIR)/b,$(CLUSTER_B_DIR),$(TILE_B_DIR))
+
+# The cluster's forwarding loop and the cancel's paths, before and after the change
+.PHONY: loop-paths
+loop-paths: $(CLUSTER_DIR)/final.odb $(CLUSTER_B_DIR)/final.odb
+	@for dir in $(CLUSTER_DIR) $(CLUSTER_B_DIR); do \
+	  echo "loop paths: $$dir"; \
+	  LEVEL=cluster OUT_DIR=$$dir SDC=$(CLUSTER_SDC) CORNER_LIBS="$(SS_LIBS)" ODB=$$dir/final.odb SPEF=$$dir/final.spef \
+	    REPORT=$$dir/reports/loop_paths.txt $(PNR) scripts/loop_paths.tcl > $$dir/logs/loop_paths.log 2>&1 \
+	    || { tail -5 $$dir/logs/loop_paths.log; exit 1; }; \
+	  grep "^loop paths:" $$dir/logs/loop_paths.log; \
+	done

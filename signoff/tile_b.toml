@@ -18,14 +18,14 @@ lib = { slow = "build/cluster_b/views/cluster_ss.lib", typical = "build/cluster_
 [frozen]
 start = "build/tile/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The 34 base cells that change 1 removes: the old next-state logic of the sequencer's
+# The 33 base cells that change 1 removes: the old next-state logic of the sequencer's
 # issue registers, which the change replaces whole and which then drives nothing
 except = [
   "_11701_", "_11702_", "_11703_", "_11704_", "_11705_", "_11706_", "_11707_", "_11708_",
   "_11710_", "_11711_", "_11712_", "_11713_", "_14958_", "_14959_", "_14960_", "_14961_",
   "_14962_", "_14963_", "_14964_", "_14965_", "_14966_", "_14967_", "_14968_", "_14969_",
   "_14970_", "_14971_", "_14972_", "_14973_", "_14974_", "_14975_", "_14976_", "_14977_",
-  "load_slew13885", "load_slew9089",
+  "load_slew14171",
 ]
 reason = "revision B is two engineering changes on the routed base tile; the listed cells are the sequencer's replaced next-state logic, swept by change 1"
 

@@ -371,7 +371,7 @@ proc eco_release {held} {
 
 # Join the new registers to the scan chain between the nearest pair of neighbouring
 # rising-edge chain flops, ordered west to east
-proc eco_join_scan_chain {created} {
+proc eco_join_scan_chain {created prefix} {
   set block [ord::get_db_block]
   set registers [lmap inst $created { expr {[$inst findITerm SI] ne "NULL" ? $inst : [continue]} }]
   if {[llength $registers] == 0} {
@@ -414,8 +414,20 @@ proc eco_join_scan_chain {created} {
   }
   lassign $best previous next next_si
 
-  # Chain the new registers between them, on the previous flop's scan enable
+  # Chain the new registers between them, on the previous flop's scan enable. More than a
+  # few new registers take it through a buffer of their own, so that the enable's leaf
+  # keeps its slew.
   set enable [eco_pin_net $previous SE]
+  set buffer ""
+  if {[llength $registers] > 4} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::eco_port_buffer] "${prefix}_scan_enable"]
+    set buffered [odb::dbNet_create $block "${prefix}_scan_enable_net"]
+    [eco_pin $buffer A] connect $enable
+    [eco_pin $buffer Y] connect $buffered
+    $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $buffer setPlacementStatus PLACED
+    set enable $buffered
+  }
   set net [eco_register_net $previous]
   foreach inst $registers {
     [$inst findITerm SI] connect $net
@@ -425,7 +437,7 @@ proc eco_join_scan_chain {created} {
   $next_si disconnect
   $next_si connect $net
   puts "eco: [llength $registers] registers join the scan chain between [$previous getName] and [$next getName]"
-  return [list $previous $next]
+  return [list $previous $next $buffer]
 }
 
 # Clock arrival at the sinks of one leaf net: {count min max} in ps at the slow corner
@@ -520,7 +532,10 @@ proc eco_run {start cells prefix bindings registers anchor} {
   set swept [eco_sweep]
   set created [lmap name $names { expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]} }]
   set touched [lmap name $net_names { expr {[$block findNet $name] ne "NULL" ? [$block findNet $name] : [continue]} }]
-  set chain [eco_join_scan_chain $created]
+  set chain [eco_join_scan_chain $created $prefix]
+  if {[lindex $chain 2] ne ""} {
+    lappend created [lindex $chain 2]
+  }
   set removed_fill [eco_make_room $created {^(FILLER|DECAP)}]
 
   # Legalize and repair the new cells and nets alone, then route them
