@@ -39,9 +39,10 @@ ci-tile:
 	$(MAKE) tile-check
 	$(SIGNOFF) run signoff/tile.toml --early build/tile/6_place.def
 
-# Sign-off from a clean checkout: both levels to GDS, the sign-off command at
-# each level, and the own checks. Every step runs, and the target fails at the
-# end if any of them failed.
+# Sign-off from a clean checkout: both levels of both revisions to GDS, the
+# engineering changes' proofs, the sign-off command at each level, the own checks
+# and the hand-off views. Every step runs, and the target fails at the end if any
+# of them failed.
 SIGNOFF_STEPS := \
   "$(MAKE) cluster-routed cluster-views" \
   "$(MAKE) cluster-check cluster-own-checks cluster-own-checks-bad" \
@@ -49,7 +50,13 @@ SIGNOFF_STEPS := \
   "$(MAKE) tile-routed tile-views" \
   "$(MAKE) tile-check tile-check-routed tile-check-scan tile-vt-share tile-flat-timing tile-flat-clock tile-flat-bad" \
   "$(MAKE) checks" \
-  "$(SIGNOFF) run signoff/tile.toml --out build/signoff/tile"
+  "$(SIGNOFF) run signoff/tile.toml --out build/signoff/tile" \
+  "$(MAKE) tile-b" \
+  "$(MAKE) eco-equivalence loop-paths" \
+  "$(MAKE) b-own-checks" \
+  "$(SIGNOFF) run signoff/cluster_b.toml --out build/signoff/cluster_b" \
+  "$(SIGNOFF) run signoff/tile_b.toml --out build/signoff/tile_b" \
+  "$(MAKE) handoff"
 
 .PHONY: signoff
 signoff:
@@ -57,5 +64,17 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff step: $$step"; \
 	  sh -c "$$step" || { echo "signoff step failed: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The release bars on all four configurations, after a whole sign-off has passed
+RELEASE_CONFIGS := cluster tile cluster_b tile_b
+
+.PHONY: release
+release:
+	@failed=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  echo "release: $$config"; \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out build/signoff/release_$$config || failed=1; \
 	done; \
 	exit $$failed

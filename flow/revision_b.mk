@@ -114,7 +114,7 @@ $(1)/%: export LIBS_FF := $(FF_LIBS) $(CLUSTER_B_DIR)/views/cluster_ff.lib
 $(1)/%: export ECO_START := $(2)
 $(1)/%: export ECO_CELLS := $(ECO_CELLS_DIR)/$(3)/cells.tcl
 
-$(1)/9_detail_route.odb: $(2) $(ECO_CELLS_DIR)/$(3)/cells.tcl $(CLUSTER_B_VIEWS) flow/tile/$(4).tcl flow/common/eco.tcl $(TILE_CORNER_FLOW)
+$(1)/9_detail_route.odb: $(2) $(ECO_CELLS_DIR)/$(3)/cells.tcl $(CLUSTER_B_VIEWS) flow/tile/$(4).tcl flow/tile/eco_access.tcl flow/common/eco.tcl $(TILE_CORNER_FLOW)
 	$$(call pnr_stage,flow/tile/$(4).tcl,$(1),$(4))
 
 $$(eval $$(call eco_finish_rules,$(1),tile,$(TILE_CORNER_FLOW),$(TILE_GDS_CELLS) $(CLUSTER_B_DIR)/final.gds,$(TILE_B_CLUSTER_LIBS)))

@@ -3,6 +3,7 @@
 source flow/tile/settings.tcl
 source flow/common/corners.tcl
 source flow/common/eco.tcl
+source flow/tile/eco_access.tcl
 
 # Registers that the change reads or changes
 set issue_valid {u_sequencer.issue_valid$_SDFF_PP0_}
@@ -10,11 +11,8 @@ set run {u_control_registers.run$_SDFFE_PP0P_}
 set bindings [dict create \
   clk [list clock $issue_valid] \
   step_sync {port step_sync} \
-  core_reset_n {q u_reset_control.core_reset$_DFF_P_} \
   issue_valid_n [list q $issue_valid] \
   run_n [list q $run] \
-  aborted_n {q u_core_access.aborted$_SDFFE_PP1P_} \
-  request_write_n {q u_axi_slave.request_write$_SDFF_PP0_} \
   issue_next_eco [list pin $issue_valid D] \
   step_enable_eco {pin u_sequencer.u_step_gate.u_icg ENA} \
   run_next [list pin $run D] \
@@ -40,26 +38,16 @@ for {set stage 1} {$stage <= 4} {incr stage} {
 }
 dict set bindings idle [concat gate $stage_registers]
 dict set bindings idle_eco [list loads [concat gate $stage_registers]]
+set bindings [bind_register_access $bindings]
 for {set bit 0} {$bit < 2} {incr bit} {
-  dict set bindings "axi_state_n\[$bit\]" [list q "u_axi_slave.state\[$bit\]\$_SDFFE_PP0P_"]
   dict set bindings "request_strobe_n\[$bit\]" [list q "u_axi_slave.request_strobe\[$bit\]\$_DFF_P_"]
-  dict set bindings "response_next\[$bit\]" [list pin "u_core_access.response\[$bit\]\$_DFF_P_" D]
-  dict set bindings "response_next_eco\[$bit\]" [list pin "u_core_access.response\[$bit\]\$_DFF_P_" D]
-}
-for {set bit 0} {$bit < 3} {incr bit} {
-  dict set bindings "access_state_n\[$bit\]" [list q "u_core_access.state\[$bit\]\$_SDFFE_PP0P_"]
-}
-for {set bit 2} {$bit < 20} {incr bit} {
-  dict set bindings "request_address_n\[$bit\]" [list q "u_axi_slave.request_address\[$bit\]\$_DFF_P_"]
 }
 for {set bit 0} {$bit < 9} {incr bit} {
   dict set bindings "request_data_n\[$bit\]" [list q "u_axi_slave.request_data\[$bit\]\$_DFF_P_"]
-  dict set bindings "read_data_next\[$bit\]" [list pin "u_core_access.read_data\[$bit\]\$_DFF_P_" D]
-  dict set bindings "read_data_next_eco\[$bit\]" [list pin "u_core_access.read_data\[$bit\]\$_DFF_P_" D]
+  set bindings [bind_read_data $bindings read_data_next $bit]
 }
 foreach bit {16 17} {
-  dict set bindings "id_next\[$bit\]" [list pin "u_core_access.read_data\[$bit\]\$_DFF_P_" D]
-  dict set bindings "id_next_eco\[$bit\]" [list pin "u_core_access.read_data\[$bit\]\$_DFF_P_" D]
+  set bindings [bind_read_data $bindings id_next $bit]
 }
 
 set registers {stop_marks u_sequencer. stop_step u_sequencer. stopped u_sequencer. step_zero u_schedule_fetch. breakpoint u_control_registers. breakpoint_enable u_control_registers.}
