@@ -12,17 +12,44 @@ cluster,setup_slack_ns,0.043262
 cluster,synth_cells,20017
 cluster,timed_endpoints,19486
 cluster,wire_length_um,376657
+cluster_b,bench_lut_evals_per_cycle,64
+cluster_b,cell_area_um2,3568.28
+cluster_b,core_area_um2,21504.9
+cluster_b,die_area_um2,22167.4
+cluster_b,excepted_endpoints,0
+cluster_b,exceptions,1
+cluster_b,hold_slack_ns,0.006371
+cluster_b,period_ns,1.111
+cluster_b,power_mw,54.3452
+cluster_b,setup_slack_ns,0.043261
+cluster_b,synth_cells,20048
+cluster_b,timed_endpoints,19491
+cluster_b,wire_length_um,376786
 tile,bench_lut_evals_per_cycle,64
-tile,cell_area_um2,2147.85
+tile,cell_area_um2,2167.81
 tile,core_area_um2,116785
 tile,die_area_um2,165999
 tile,excepted_endpoints,8
 tile,exceptions,12
-tile,hold_slack_ns,0.006248
+tile,hold_slack_ns,0.009026
 tile,max_delays_ns,1.111
 tile,period_ns,1.111
-tile,power_mw,251.706
-tile,setup_slack_ns,0.149769
+tile,power_mw,251.689
+tile,setup_slack_ns,0.172264
 tile,synth_cells,9849
 tile,timed_endpoints,6906
-tile,wire_length_um,367265
+tile,wire_length_um,367410
+tile_b,bench_lut_evals_per_cycle,64
+tile_b,cell_area_um2,2195.65
+tile_b,core_area_um2,116785
+tile_b,die_area_um2,165999
+tile_b,excepted_endpoints,8
+tile_b,exceptions,12
+tile_b,hold_slack_ns,0.008697
+tile_b,max_delays_ns,1.111
+tile_b,period_ns,1.111
+tile_b,power_mw,251.731
+tile_b,setup_slack_ns,0.040941
+tile_b,synth_cells,9950
+tile_b,timed_endpoints,7014
+tile_b,wire_length_um,373973
