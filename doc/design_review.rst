@@ -7,8 +7,8 @@ reported only faults that they could show. A second reading of the plan added
 cases R1 to R4, and the review of revision B's plan added cases E1 to E8. Each
 row gives the failing case, its severity, the fix (or the reason for none) and
 the test or run that covers it. Bench runs are named as ``+test=NAME`` of the
-tile testbench. The stop runs are the ``+test=stop_*`` runs of the revision B
-bench.
+tile testbench; the ``stop_*`` tests are revision B's, run in the groups that
+revision B's bench list gives them.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +52,8 @@ bench.
      - Serious
      - Fetched steps are cancelled and fetched again on resume; no SRAM is
        frozen; step-path registers follow row 2.
-     - Revision B bench, stop runs (stop at every pipeline phase against an
-       unbroken run)
+     - Bench ``stop_phase`` (a stop at every pipeline phase against an
+       unbroken run) and ``stop_stacks``
    * - 5
      - With ``run`` and the last step in the AXI slave, an AXI reset at step
        120 sets the last step back to its default and the tile runs stale
@@ -100,7 +100,7 @@ bench.
      - Serious
      - SRAM clock pins take an early tap of the register tree; the cost in
        cells is counted.
-     - Cluster clock tree and hold at FF; not run yet
+     - Cluster clock tree check and sign-off hold at FF (``runs/cluster_sram_clock.rst``)
    * - 12
      - A partial row write corrupts the partner processor's instruction, and
        the kit's model ORs writes.
@@ -118,7 +118,7 @@ bench.
        register follows a 96-to-1 select.
      - Minor
      - The plan says so and the cluster's output budget includes the select.
-     - Cluster port budgets and flat timing; flat timing not run yet
+     - Cluster port budgets in sign-off and the flat timing check
    * - 15
      - At 20 processors ten SRAMs widen the cluster beyond the loop's wire
        budget.
@@ -131,13 +131,13 @@ bench.
      - Minor
      - One balanced point feeds all four cluster pins; skew split 30 ps
        between cluster pins and 50 ps inside.
-     - Flat skew and insertion script; not run yet
+     - Flat clock check (``make tile-flat-clock``)
    * - 17
      - M8 straps reach the cluster's M6 straps only where they overlap.
      - Minor
      - M8 straps lie over the cluster M6 straps, and the clusters sit on a
        multiple of the strap pitch.
-     - Tile grid check and IR run; not run yet
+     - Tile floorplan check (straps under M8) and sign-off's grid and ir checks
    * - R1
      - Two linked tiles stopped at one breakpoint resume at different times,
        because ``run`` is written in one tile before the other; a
@@ -146,14 +146,14 @@ bench.
      - Serious
      - Resume only on ``step_sync``; the chip withholds ``step_sync`` while
        software writes ``run`` in several tiles.
-     - Specification (starting linked tiles); revision B bench, stop runs
+     - Specification (starting linked tiles); bench ``stop_review``
    * - R2
      - A breakpoint compared in the sequencer cancels the steps behind it and
        stops short of its step, then matches again on every resume.
      - Serious
      - The match travels with its step; the tile stops after that step
        executes, reports it, and resumes at the next.
-     - Specification (ECO readiness); revision B bench, stop runs
+     - Specification (ECO readiness); bench ``stop_review``
    * - R3
      - A fetch that displaces the write-back of a window write cannot be
        reported by ``load_done`` alone, so the word is silently lost or the
@@ -178,7 +178,7 @@ bench.
      - The stop reloads the step register with the stopped step, and a resume
        issues the stopped step plus one, with priority over the cycle-start
        rule.
-     - Revision B bench, stop runs
+     - Bench ``stop_phase``
    * - E2
      - A cancel raised at the matching step's execute edge reaches the
        registered cluster input one step late, so the next step executes in
@@ -186,8 +186,8 @@ bench.
      - Serious
      - The cancel is launched from the mark as it travels (``stop_marks[4]``),
        so the cluster registers it at the stopped step's execute edge.
-     - Revision B bench, stop runs; timing of the cancel port path from
-       ``stop_marks[4]`` to each cluster's ``cancel`` flop
+     - Bench ``stop_phase``; the cancel's port budget in the cluster's
+       sign-off and its paths in ``runs/revision_b.rst`` (``make loop-paths``)
    * - E3
      - Clearing ``run`` mid-cycle in linked tiles lands at a different edge in
        each, so they stop on different steps and a link value reaches a tile
@@ -195,7 +195,7 @@ bench.
      - Serious
      - A run-clear stop is for one tile, or for tiles with idle links. Linked
        tiles stop on one common breakpoint.
-     - Specification (linked tiles in revision B); revision B bench, stop runs
+     - Specification (linked tiles in revision B); bench ``stop_meet``
    * - E4
      - A breakpoint written while linked tiles run lands before its step in
        one tile and after it in another, so they stop in different emulated
@@ -213,13 +213,13 @@ bench.
      - A resume after the last step starts a new emulated cycle at step 0.
        ``CYCLES`` counts a cycle when its step 0 executes, so the cycle is
        counted once.
-     - Revision B bench, stop runs
+     - Bench ``stop_meet``
    * - E6
      - The breakpoint has no off value, since every value from 0 to 255 names
        a step, so no program runs in revision B as in revision A.
      - Serious
      - An ``ENABLE`` bit that resets to 0.
-     - Revision B bench, stop runs
+     - Bench ``stop_review``
    * - E7
      - New registers with enables behind new clock gates need new clock-tree
        leaves, which breaks the rule for a hand change on the routed
@@ -227,11 +227,12 @@ bench.
      - Serious
      - The new registers hold with multiplexers on existing clock leaves. No
        clock gate is added, and every existing register keeps its name.
-     - The ECO scripts' leaf report
+     - The change stages' report of each new flop's clock leaf
+       (``runs/revision_b.rst``)
    * - E8
      - A breakpoint stop with ``run`` still set resumes at the chip's next
        ``step_sync``, before software can read the stopped state.
      - Serious
      - The stop clears ``run``, unless a ``CONTROL`` write lands at the stop
        edge. Software sets ``run`` to resume.
-     - Revision B bench, stop runs
+     - Bench ``stop_review``

@@ -68,3 +68,21 @@ checkout (commits ``0e1dc75`` and ``aa4bd92``), rebuilt the same layout to the
 byte and ended SIGNOFF PASS with 28 checks, the record among them; the second
 took 24 minutes on eight cores. Its mutant draws caught 29 of 30 and 19 of 20
 in control logic.
+
+Port budgets
+------------
+
+The cluster's configuration listed the catch-all port entry before
+``result_out*``, and the first entry that matches binds, so sign-off held
+``result_out`` to 0.6 ns outside where the constraints give 0.7 ns, and held
+shift mode to the functional budgets. ``result_out*`` now comes first, both
+functional entries are for ``func`` only, and shift has 4.0 ns each way, in
+its constraints too. A timing run shows the ``result_out`` paths at the
+0.7 ns budget::
+
+   pass output_setup/func/SS: 0.081111 ns (at least 0), result_copy[1]$_SDFF_PP0_/QN to result_out[1]
+   pass output_setup/func/TT: 0.1868 ns (at least 0), result_copy[1]$_SDFF_PP0_/QN to result_out[1]
+   pass output_setup/func/FF: 0.24489 ns (at least 0), result_copy[1]$_SDFF_PP0_/QN to result_out[1]
+
+The cluster's step of ``make signoff`` on commit ``b63935e`` gave SIGNOFF
+PASS with 29 checks, the same figures as before and the layout the same.

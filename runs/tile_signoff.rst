@@ -78,3 +78,46 @@ blocks break too), 28 of 30 mutants and 17 of 20 in control logic, lines
 Not checked: the drc windows that the deck did not draw (no other seed was
 run); faults, since the configuration lists none; antenna, since the kit has
 no antenna rules.
+
+Chain order and the clean pass
+------------------------------
+
+The plan's chain order changed: each tile chain now runs from ``scan_in[k]``
+through chain ``k`` of clusters 0 to 3 and ends on the top's segment. The stitch
+now opens each chain after ``u_cluster_3/scan_out[k]`` (dropping the six or
+seven buffers that synthesis had put on that connection) and strings the top's
+flops from there to ``scan_out[k]``, so that only the ``scan_out`` ports are
+rewired. A run of equiv and rtl alone on that layout passed::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed, 20 s
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+
+and both ``tool:`` rows left ``signoff/pending``, which is now empty. The scan
+shift check passes through every chain (3,675 to 3,676 cycles).
+
+The next electrical run found 38 scan enable pins at 355 ps of slew at SS
+(limit 320) on one leaf of the ``scan_en`` tree, which the restitched layout
+had left as it was. The functional constraints hold ``scan_en`` low, and the
+flow's repair took the tree for a constant; sign-off's timer computes its slew.
+Placement and the repairs behind the tree now run with ``scan_en`` free, and
+the check passes. Setup at SS rose from +149.8 to +172.3 ps.
+
+``make signoff`` on commit ``b63935e`` then gave SIGNOFF PASS at the tile::
+
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  rtl          6 of 6 items passed, 116 s
+   PASS  electrical   13 of 13 items passed, 142 s
+   PASS  slack        36 of 36 items passed, 148 s
+   PASS  ir           2 of 2 items passed, 492 s
+   PASS  mutants      2 of 2 items passed, 984 s
+   PASS  drc          3 of 3 items passed, 1371 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Figures: setup +172.3 ps (func, SS), hold +9.0 ps (shift, FF) and +12.6 ps
+(func, FF), static drop 1.95% (13.6 mV), 251.7 mW, 0 drc violations in 337 of
+1,681 windows, 29 of 30 mutants and 18 of 20 in control logic (the directed
+stack run catches the two stack survivors), lines 97.4% and branches 96.8%.
+The drc windows that the deck did not draw remain unchecked.
