@@ -194,3 +194,14 @@ The drop peaks at the same two points in both revisions, at the north
 clusters' feed points, so the changes' cells in the band do not move it.
 The tile's setup margin in B rests on the AXI-to-core path through the new
 register decode; it is positive at every corner and in the flat check.
+
+Release
+-------
+
+On the same build, ``make release`` ran the command's release bars on all four
+configurations in 70 minutes::
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b: 31 passed; not applicable: antenna, rebuilt, faults

@@ -27,3 +27,4 @@ tile_grid_max_rows,2026-12-20,tile,signoff,149.8,0.0,6.2,0,0,,,M5 to M8 power st
 clean_signoff_2,2026-12-20,both,signoff,149.8,0.0,6.2,0,0,18607,,make signoff from a clean checkout of aa4bd92 in 77 min: cluster SIGNOFF PASS (28 checks); tile SIGNOFF OPEN (28 passed; equiv and rtl open on the four rewired u_cluster_0/scan_in pins); own checks pass and fail on their damaged inputs
 tile_scan_enable_repair,2026-12-20,tile,signoff,172.3,0.0,9.0,0,,18502,,restitched tile: 38 scan enable pins at 355 ps slew (limit 320) until the repairs ran with scan_en free; electrical and slack pass
 clean_signoff_3,2026-12-20,both,signoff,172.3,0.0,9.0,0,0,18502,,make signoff from a clean checkout of b63935e in 86 min: SIGNOFF PASS for cluster (29 checks) tile (30) cluster_b (30) and tile_b (31); tile_b setup +40.9 ps hold +8.7 ps; 270 cells added and 0 moved by the tile changes; every own check and the three equivalence proofs pass
+release_1_0,2026-12-20,both,release,172.3,0.0,9.0,0,0,18502,,make release on the clean build of b63935e in 70 min: SIGNOFF PASS under the release bars for cluster tile cluster_b and tile_b

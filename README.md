@@ -8,114 +8,143 @@ step sequencer and an AXI4-Lite port for registers and program load. The tile
 performs 64 LUT4 evaluations per cycle, and an emulated design cycle takes up
 to 256 cycles.
 
+Two revisions ship. Revision A is the base tile. Revision B adds a breakpoint
+that stops the tile after any step of an emulated cycle and resumes it with no
+step lost or repeated, and a sticky stop flag with the stopped step number.
+Revision B is made by two engineering changes on A's routed layouts, so both
+share the outline, pins, macros and power grid.
+
 ![Routed tile](doc/images/tile.png)
 
-The routed tile of commit `aa4bd92`, drawn by `make tile-picture-readme`
-(`flow/tile/picture.tcl`), with the power mesh hidden.
+The routed tile of revision A, drawn by `make tile-picture-readme`
+(`flow/common/picture.tcl`) with the power mesh hidden.
 
 ## Status
 
-`make signoff` from a clean checkout of commit `aa4bd92` built both levels
-from RTL to GDS, ran the sign-off command on each and ran the own checks, in
-77 minutes on eight cores. The cluster is signed off (SIGNOFF PASS,
-`runs/cluster_signoff.rst`). The tile, and so the design, is **not signed
-off**: its run ended SIGNOFF OPEN, with 28 checks passed and equiv and rtl
-open only on the two rows of `signoff/pending`, which the list below names
-(`runs/tile_signoff.rst`). The RTL is frozen at commit `3e8c6f1`; later RTL
-changes need a reason from a report, a review or a failing test.
+**Release 1.0** is commit `b63935e`: the design, flow and sign-off
+configurations of both revisions, signed off as below; the commits after it
+change only documents and records. On that build, `make release` ran the
+sign-off command's release bars on all four configurations, and each ended
+SIGNOFF PASS (70 minutes).
 
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| Throughput | 64 LUT4 evaluations per cycle | 64 | bench `workload`, sign-off bench check |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 28 / 17, cluster 29 / 19 | sign-off mutants check |
-| Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | sign-off coverage check |
-| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | cluster sign-off |
-| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | cluster sign-off |
-| Cluster cells | 44,000 | 20,017 synthesized, 25,918 routed | cluster sign-off |
-| Cluster utilization | 46% at start | 46.8% at start, 54.0% routed | own check |
-| Cluster clock insertion, SS / TT / FF | 250 ps inside the cluster | 246.0 / 192.1 / 164.2 ps | own check |
-| Cluster clock skew, SS / TT / FF | 50 ps inside the cluster | 27.0 / 25.2 / 24.6 ps | own check |
-| Cluster static IR drop | 1.0% | 0.39% (2.7 mV) at the workload's 54.3 mW | cluster sign-off |
-| SLVT share, cluster / tile top | 35% | 4.4% / 10.6% | own checks |
-| Cluster DRC and LVS | clean | clean | cluster sign-off |
-| Tile setup slack, func, SS / TT / FF | 0 | +149.8 / +260.8 / +318.8 ps | tile sign-off |
-| Tile hold slack, func / shift, FF | 0 | +12.0 / +6.2 ps | tile sign-off |
-| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | own flat timing |
-| Flat setup / hold, shift, worst corner | 0 | +563.2 ps (SS) / +7.4 ps (FF) | own flat timing |
-| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 508.2 / 405.5 / 354.0 ps | own flat clock check |
-| `axi_clk` insertion, SS | 714 ps | 469.3 ps | own flat clock check |
-| Skew across the tile, SS / TT / FF | 100 ps | 57.7 / 59.6 / 63.8 ps | own flat clock check |
-| Skew between cluster clock pins | 30 ps | 17.6 ps | own flat clock check |
-| Tile static IR drop, clusters at 54.3 mW each | 2.0% | 1.95% VDD, 1.90% VSS | tile sign-off ir check |
-| Tile power | none | 251.7 mW | tile sign-off power check |
-| Tile DRC and LVS | clean | clean; DRC on 337 of 1,681 windows | tile sign-off |
-| Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | tile floorplan check |
+`make signoff` from a clean checkout of commit `b63935e` built both
+revisions from RTL to GDS, proved each engineering change equal to its patched
+RTL, ran the sign-off command on all four configurations and ran every own
+check, in 86 minutes. All four configurations ended SIGNOFF PASS (`cluster` 29 checks, `tile` 30, `cluster_b` 30, `tile_b` 31), and every own check passed. The RTL of revision A is frozen at
+commit `3e8c6f1`; revision B's RTL, model and bench are patches in `eco/`.
 
-All figures come from that one `make signoff` run on commit `aa4bd92`
-(`runs/runs.csv`, row `clean_signoff_2`), except the SLVT share of the tile
-top, which the check added afterwards measured on the same build. The bench
-figures come from commit `be30263` and were met again in that run. The
-views script, shared by both levels since that commit, gives the cluster's
-views to the byte, and the tile's views come from the same build.
+| Target | Limit | Revision A | Revision B | Source |
+| --- | --- | --- | --- | --- |
+| Throughput | 64 LUT4 evaluations per cycle | 64 | 64 | bench `workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | 97.8% / 97.3% | sign-off coverage |
+| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | +43.3 / +173.8 / +244.8 ps | cluster sign-off |
+| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | +31.0 / +17.1 / +6.4 ps | cluster sign-off |
+| Cluster cells | 44,000 | 20,017 synthesized, 25,918 routed | 20,048 synthesized, 25,927 routed | cluster sign-off |
+| Cluster utilization | 46% at start | 46.8% at start, 54.0% routed | 54.1% routed | own check |
+| Cluster clock insertion, SS / TT / FF | 250 ps inside the cluster | 246.0 / 192.1 / 164.2 ps | 246.1 / 192.1 / 164.2 ps | own check |
+| Cluster clock skew, SS / TT / FF | 50 ps inside the cluster | 27.0 / 25.2 / 24.6 ps | 27.0 / 25.2 / 24.6 ps | own check |
+| Cluster static IR drop | 1.0% | 0.39% at 54.3 mW | 0.39% | cluster sign-off |
+| Tile setup slack, func, SS / TT / FF | 0 | +172.3 / +280.7 / +333.8 ps | +40.9 / +295.4 / +347.9 ps | tile sign-off |
+| Tile hold slack, func, SS / TT / FF | 0 | +45.0 / +25.2 / +12.6 ps | +31.8 / +18.8 / +9.8 ps | tile sign-off |
+| Tile hold slack, shift, FF | 0 | +9.0 ps | +8.7 ps | tile sign-off |
+| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | +32.6 ps (SS) / +7.4 ps (FF) | own flat timing |
+| Flat setup / hold, shift, worst corner | 0 | +564.4 ps (SS) / +7.4 ps (FF) | +563.6 ps (SS) / +7.4 ps (FF) | own flat timing |
+| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 506.0 / 403.5 / 351.9 ps | 506.1 / 403.5 / 352.0 ps | own flat clock check |
+| `axi_clk` insertion, SS | 714 ps | 470.0 ps | 470.3 ps | own flat clock check |
+| Skew across the tile, SS / TT / FF | 100 ps | 53.3 / 55.6 / 59.1 ps | 53.1 / 55.5 / 59.0 ps | own flat clock check |
+| Skew between cluster clock pins | 30 ps | 17.6 ps | 17.6 ps | own flat clock check |
+| Tile static IR drop, clusters at 54.3 mW each | 2.0% | 1.95% VDD, 1.90% VSS | 1.95% VDD, 1.90% VSS | tile sign-off |
+| SLVT share, cluster / tile top | 35% | 4.4% / 6.0% | 4.4% / 6.0% | own checks |
+| Cells added or moved by the changes | 2% of each level | | tile 270 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) | sign-off frozen, goals |
+| Tile power | none | 251.7 mW | 251.7 mW | tile sign-off |
+| DRC and LVS, both levels | clean | clean; DRC on the deck's windows (cluster 48 of 240, tile 337 of 1,681) | the same | sign-off |
+| Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | the same | tile floorplan check |
+
+Every figure comes from that one run (`runs/runs.csv`, row `clean_signoff_3`,
+and `runs/tile_signoff.rst`, `runs/revision_b.rst`).
+
+Closed in this run: both levels of both revisions at SIGNOFF PASS, every own
+check passing, each change proved equal to its patched RTL by the equivalence
+checker, and the hand-off of both revisions built. `signoff/pending` is empty.
 
 Open items:
 
-* Equivalence and the RTL comparison at the tile see the four
-  `u_cluster_0/scan_in` pins rewired by scan stitching (4 of 1,031 macro
-  inputs). The plan's chain order, the top's segment before the clusters,
-  makes the stitch drive a macro input, and the configuration can list only
-  ports as inserted, so both rows in `signoff/pending` begin with `tool:`.
-  The own scan shift check, which shifts through every chain across those
-  pins, stands in.
-* DRC at the tile reads the 337 windows that the sign-off command draws out of
-  1,681; no other draw was run.
+* DRC reads the windows that the sign-off command draws: 48 of 240 at the
+  cluster and 337 of 1,681 at the tile, in both revisions. No other draw was
+  run.
+* Power and static drop rest on the SRAM's 4 mW, which the specification sets,
+  and on its typical-only timing view, so the command marks them as
+  estimates.
+* Mutants that survive, all in revision A's logic: at the tile, the
+  sequencer's reset term in the cycle-start count and the window engine's
+  data capture condition are not observable at the ports, and the AXI reset
+  of `axi_awready` (revision B's draw: the AXI reset synchronizer) needs a
+  master that holds its valid signals through the reset; at the cluster, a
+  constant bit of the lane select for lane index 16 (no program selects a
+  lane above 11) and the instruction bank's capture stuck at 1. The
+  directed stack run now catches the two stack mutants that survived before.
 * A miss of the bench, kept runnable: in the four-state simulator, the
   bench's first order, with the shortest core resets right after the run
   through rows that were never loaded, fails because `link_out` is unknown in
-  bits that the reference model calls known. The cause lies in the bench, not
-  the design: the model's LUT4 is exact when an unknown operand does not
-  change the result, while the simulator's `truth_table[operands]` is unknown
-  whenever an operand is; with the model's LUT made as pessimistic, the same
-  run passes. The bench keeps the later order, and `make check-xprop` (part of
-  `make checks`) requires both outcomes. The model does not track the
-  simulator's pessimism, so a four-state run cannot compare bits that depend
-  on rows never loaded.
-* Five mutants survive over the two draws: the sequencer's reset term in the
-  cycle-start count and the window request's data capture are not observable
-  at the ports; one stack flop stuck at 1 and one stack write enable stuck at
-  1 are not reached by the stack sweep's six emulated cycles; the AXI reset of
-  `axi_awready` needs a master that holds its valid signals through the
-  reset. A stack sweep of 16 emulated cycles, and a second sweep with
-  another seed, were each tried against the two stack survivors and caught
-  neither; why the sweep does not reach them was not found.
-* The kit has no antenna rules, so the antenna check does not apply at either
-  level.
+  bits that the reference model calls known. The model's LUT4 is exact when
+  an unknown operand does not change the result, while the simulator's
+  `truth_table[operands]` is not; with the model's LUT made as pessimistic,
+  the same run passes. `make check-xprop` (part of `make checks`) requires
+  both outcomes.
+* Revision B's worst setup path, +40.9 ps at SS, runs from the AXI request
+  address through the new register decode to the access engine's read data,
+  against +172.3 ps in revision A. The 24 registers of the tile's first change
+  hang on one clock leaf, whose three base sinks arrive 25 ps later; the flat
+  skew stays at 53.1 ps of 100.
+* The tile's equivalence proofs of revision B use the checker's mode settled,
+  since mode replace gave no answer on the registers behind the AXI clock
+  divider; the sign-off command's own equiv and rtl checks pass on both
+  levels.
+* The kit has no antenna rules, so the antenna check does not apply.
+
+## Hand-off
+
+`make handoff` collects both revisions' views in `build/handoff/a` and
+`build/handoff/b`, each with a `SHA256SUMS` file: the cluster's and the tile's
+GDS, netlists, SPEF at SS, TT and FF (the kit has one set of extraction rules,
+so they hold the same values), LEF abstracts, Liberty at SS, TT and FF, the
+constraints of the functional and the scan shift mode, and the pin order
+(`*.pins.csv`: each pin's direction, edge, layer and position, read from the
+layout). `doc/integration.rst` describes each view, what differs between the
+revisions and what the chip must provide.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: sign-off function checks with coverage and mutants, the cluster through placement with equivalence and floorplan checks, the early constraint runs of both levels, the reset and scan checks |
-| `make signoff` | Both levels from RTL to GDS, the sign-off command at each level, and the own checks |
-| `make cluster-routed cluster-views` | The cluster to GDS and its hand-off views |
-| `make tile-routed` | The tile to GDS |
-| `make tile-views` | The tile's abstract and its Liberty at SS, TT and FF, for the chip |
+| `make signoff` | Both revisions from RTL to GDS, the changes' proofs, the sign-off command on all four configurations, the own checks and the hand-off |
+| `make release` | The sign-off command's release bars on all four configurations, after `make signoff` |
+| `make handoff` | Both revisions' hand-off views |
+| `make cluster-routed cluster-views` | The cluster to GDS and its views |
+| `make tile-routed tile-views` | The tile to GDS and its views |
+| `make rev-b-sources` | Revision B's RTL, model and bench: the sources with the patches of `eco/` applied, in `build/rev_b1` (change 1) and `build/rev_b` (both) |
+| `make cluster-b tile-b` | Revision B's layouts from the routed base, with their views |
+| `make eco-equivalence` | Each change's netlist proved equal to its patched RTL |
+| `make b-own-checks` | The own checks on revision B |
+| `make loop-paths` | The cluster's forwarding loop and the cancel's paths in both revisions |
 | `make checks` | Reset and scan shift simulations, with their failure demonstrations, and the bench's listed four-state miss |
 
 The build writes to `build/`, which you may point at a cache folder with a
 link. The tools the flow needs, their versions and the step each runs are
 listed in `tools/README.rst`. Sign-off is the installed `signoff` command
-(version 1.6d), configured in `signoff/`; only its SIGNOFF PASS counts as
-signed off.
+(version 1.6d), configured in `signoff/` (`cluster`, `tile`, `cluster_b`,
+`tile_b`); only its SIGNOFF PASS counts as signed off.
 
 ## Documents
 
 * `doc/specification.rst`: the implementation plan, with sizing, floorplan,
-  clocking and budgets.
-* `doc/interface.rst`: ports, registers, address map and timing, written to
-  verify from.
-* `doc/integration.rst`: what the chip provides and what the hand-off holds.
-* `doc/design_review.rst`: the faults found in the plan and the test or run
-  that covers each.
+  clocking, budgets and both revisions' implementation.
+* `doc/interface.rst`: ports, registers, address map and timing of both
+  revisions, written to verify from.
+* `doc/integration.rst`: the hand-off views and what the chip provides.
+* `doc/design_review.rst`: the faults found in the plan and in the revision's
+  plan, and the test or run that covers each.
 * `runs/`: the table of runs (`runs.csv`) and a record of each run that
   decided something.
