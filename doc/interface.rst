@@ -47,7 +47,7 @@ Ports
      - in
      - 1
      - ``clk``
-     - Phase of the chip's AXI clock, see `AXI clock`_.
+     - Phase of the chip's AXI clock, see `Clocks`_.
    * - ``step_sync``
      - in
      - 1

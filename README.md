@@ -27,11 +27,13 @@ change only documents and records. On that build, `make release` ran the
 sign-off command's release bars on all four configurations, and each ended
 SIGNOFF PASS (70 minutes).
 
-`make signoff` from a clean checkout of commit `b63935e` built both
-revisions from RTL to GDS, proved each engineering change equal to its patched
-RTL, ran the sign-off command on all four configurations and ran every own
-check, in 86 minutes. All four configurations ended SIGNOFF PASS (`cluster` 29 checks, `tile` 30, `cluster_b` 30, `tile_b` 31), and every own check passed. The RTL of revision A is frozen at
-commit `3e8c6f1`; revision B's RTL, model and bench are patches in `eco/`.
+`make signoff` from a clean checkout of commit `b63935e` built both revisions
+from RTL to GDS, proved each engineering change equal to its patched RTL, ran
+the sign-off command on all four configurations and ran every own check, in 86
+minutes. All four configurations ended SIGNOFF PASS (`cluster` 29 checks,
+`tile` 30, `cluster_b` 30, `tile_b` 31), and every own check passed. The RTL
+of revision A is frozen at commit `3e8c6f1`; revision B's RTL, model and bench
+are patches in `eco/`.
 
 | Target | Limit | Revision A | Revision B | Source |
 | --- | --- | --- | --- | --- |
