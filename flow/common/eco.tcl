@@ -57,12 +57,30 @@ proc eco_register_net {inst} {
   error "eco: register [$inst getName] drives no net"
 }
 
+# A net and the nets behind the buffers that it drives, as repair leaves them
+proc eco_buffered_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend nets [$out getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 # The net that a binding rule names
 #   q INST           the register's output
 #   pin INST PIN     the net on a pin
 #   clock INST       the register's clock leaf
 #   port NAME        a port's net behind its input buffer
-#   gate INST...     the output of the one cell that reads all these registers' outputs
+#   gate INST...     the output of the one cell that reads all these registers' outputs,
+#                    directly or behind buffers
 proc eco_rule_net {rule} {
   set block [ord::get_db_block]
   set args [lrange $rule 1 end]
@@ -105,18 +123,26 @@ proc eco_rule_net {rule} {
       return $inner
     }
     gate {
-      set inputs [lmap name $args { eco_register_net [eco_instance $name] }]
+      # Each register's output, and the nets behind the buffers that repair put on it
+      set inputs [lmap name $args { eco_buffered_nets [eco_register_net [eco_instance $name]] }]
       set candidates {}
-      foreach iterm [[lindex $inputs 0] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set nets [lmap other [$inst getITerms] { expr {[$other isInputSignal] ? [$other getNet] : [continue]} }]
-        set all 1
-        foreach net $inputs {
-          if {[lsearch -exact $nets $net] < 0} { set all 0 }
-        }
-        if {$all} {
-          lappend candidates $inst
+      foreach first [lindex $inputs 0] {
+        foreach iterm [$first getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[lsearch -exact $candidates $inst] >= 0} continue
+          set nets [lmap other [$inst getITerms] { expr {[$other isInputSignal] ? [$other getNet] : [continue]} }]
+          set all 1
+          foreach reached $inputs {
+            set any 0
+            foreach net $reached {
+              if {[lsearch -exact $nets $net] >= 0} { set any 1 }
+            }
+            if {!$any} { set all 0 }
+          }
+          if {$all} {
+            lappend candidates $inst
+          }
         }
       }
       if {[llength $candidates] != 1} {
@@ -174,6 +200,9 @@ set eco_port_buffer BUFx4_ASAP7_75t_R
 # The new registers' inputs get hold margin for the gap between the placement estimate
 # and extraction; the rest of the start is held, so no other path takes it.
 set eco_hold_margin 20
+# The new cells are sized for setup too, with this margin for the gap to extraction; the
+# start's cells are held, so only the change's own cells take part
+set eco_setup_margin 10
 set eco_port_buffers {}
 
 proc eco_apply {cells_file prefix bindings registers} {
@@ -458,7 +487,98 @@ proc eco_leaf_arrivals {net} {
   list [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
-# Sweep cells that drive nothing, as long as there are some
+# The ungated root of a clock net: the net reached by walking back through the tree's
+# buffers and inverters, which stops at a clock gate, a port or any other cell
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return $net
+    }
+    set net $input
+  }
+  error "eco: no root found behind [$net getName]"
+}
+
+# The clock leaves that new registers may join: nets of the anchor leaf's ungated root that
+# a buffer drives and whose loads are all register clock pins. Returns leaf -> {x y}, the
+# driving buffer's place.
+proc eco_clock_leaves {anchor_leaf} {
+  set root [eco_clock_root $anchor_leaf]
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SI] ne "NULL"} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {$driver eq "" || $registers == 0 || $others > 0} continue
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    if {[eco_clock_root $net] ne $root} continue
+    dict set leaves $net [$driver getLocation]
+  }
+  if {![dict exists $leaves $anchor_leaf]} {
+    dict set leaves $anchor_leaf [[lindex [lmap iterm [$anchor_leaf getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0] getLocation]
+  }
+  return $leaves
+}
+
+# Put each new register on the nearest of those leaves, at most eco_leaf_capacity new
+# registers a leaf, so that no leaf is loaded with all of them. Returns leaf -> new count.
+set eco_leaf_capacity 4
+proc eco_spread_clocks {created leaves} {
+  set used [dict create]
+  foreach inst $created {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e30
+    dict for {net place} $leaves {
+      if {[dict exists $used $net] && [dict get $used $net] >= $::eco_leaf_capacity} continue
+      lassign $place leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no clock leaf left for [$inst getName]"
+    }
+    $clock disconnect
+    $clock connect $best
+    dict incr used $best
+  }
+  return $used
+}
+
+# Sweep cells that drive nothing, as long as there are some. The names of the swept cells
+# go to ::eco_swept: the base's cells that the change removes, found by query rather than
+# named, so that one script serves every build of the base.
+set eco_swept {}
 proc eco_sweep {} {
   set block [ord::get_db_block]
   set swept 0
@@ -485,6 +605,7 @@ proc eco_sweep {} {
     }
     if {[llength $dead] == 0} break
     foreach inst $dead {
+      lappend ::eco_swept [$inst getName]
       set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
       odb::dbInst_destroy $inst
       foreach net $nets {
@@ -518,11 +639,15 @@ proc eco_run {start cells prefix bindings registers anchor} {
     expr {[[$inst getMaster] getType] eq "CORE" || [[$inst getMaster] isBlock] ? $inst : [continue]}
   }]]
 
-  # The leaf that the new registers join, before the change
+  # The leaves that the new registers may join, and their arrivals before the change
   set leaf [eco_pin_net [eco_instance $anchor] CLK]
+  set leaves [eco_clock_leaves $leaf]
   global_route -start_incremental
   estimate_parasitics -global_routing
-  set before [eco_leaf_arrivals $leaf]
+  set before [dict create]
+  foreach net [dict keys $leaves] {
+    dict set before $net [eco_leaf_arrivals $net]
+  }
 
   # Cells, places, scan and clock
   lassign [eco_apply $cells $prefix $bindings $registers] created touched
@@ -532,6 +657,12 @@ proc eco_run {start cells prefix bindings registers anchor} {
   set swept [eco_sweep]
   set created [lmap name $names { expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]} }]
   set touched [lmap name $net_names { expr {[$block findNet $name] ne "NULL" ? [$block findNet $name] : [continue]} }]
+  set joined [eco_spread_clocks $created $leaves]
+  foreach net [dict keys $joined] {
+    if {[lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
   set chain [eco_join_scan_chain $created $prefix]
   if {[lindex $chain 2] ne ""} {
     lappend created [lindex $chain 2]
@@ -540,10 +671,12 @@ proc eco_run {start cells prefix bindings registers anchor} {
 
   # Legalize and repair the new cells and nets alone, then route them
   set held [eco_hold_start $created $touched]
+  set touched_names [lmap net $touched { $net getName }]
   detailed_placement
   estimate_parasitics -placement
   repair_design
-  repair_timing -hold -hold_margin $::eco_hold_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
   detailed_placement
   set added [lmap inst [$block getInsts] { expr {[$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch] ? $inst : [continue]} }]
   foreach inst $added {
@@ -554,23 +687,27 @@ proc eco_run {start cells prefix bindings registers anchor} {
       }
     }
   }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
+  # Repair may have rebuilt the change's own cells and taken their nets away
+  foreach name $touched_names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
 
-  # A second hold round on routed estimates, with the port budgets taken again from the
+  # A second round on routed estimates, with the port budgets taken again from the
   # clock arrivals that the routes give
   estimate_parasitics -global_routing
   read_constraints
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::eco_hold_margin
+  repair_timing -setup -setup_margin $::eco_setup_margin
+  repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
   detailed_placement
+  # Every cell of the change may have been resized or rebuilt, so all their nets are routed again
+  set added {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} continue
-    if {[lsearch -exact $added $inst] >= 0} continue
     lappend added $inst
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -585,7 +722,10 @@ proc eco_run {start cells prefix bindings registers anchor} {
   global_connect
   check_placement -verbose
   estimate_parasitics -global_routing
-  set after [eco_leaf_arrivals $leaf]
+  set after [dict create]
+  foreach net [dict keys $joined] {
+    dict set after $net [eco_leaf_arrivals $net]
+  }
   set created $added
 
   # Report what changed
@@ -596,8 +736,17 @@ proc eco_run {start cells prefix bindings registers anchor} {
   puts $report "start $start"
   puts $report "cells at start $start_cells, after the change $end_cells"
   puts $report "new cells [llength $created], swept $swept, fill taken out $removed_fill"
-  puts $report [format "leaf %s: %d sinks %.1f to %.1f ps before, %d sinks %.1f to %.1f ps after" \
-    [$leaf getName] {*}$before {*}$after]
+  puts $report "clock leaves of the ungated root behind [$leaf getName]: [dict size $leaves], at most $::eco_leaf_capacity new registers each"
+  dict for {net count} $joined {
+    lassign [dict get $before $net] sinks_before early_before late_before
+    lassign [dict get $after $net] sinks_after early_after late_after
+    puts $report [format "leaf %s: %d new; %d sinks %.1f to %.1f ps (skew %.1f) before, %d sinks %.1f to %.1f ps (skew %.1f) after" \
+      [$net getName] $count $sinks_before $early_before $late_before [expr {$late_before - $early_before}] \
+      $sinks_after $early_after $late_after [expr {$late_after - $early_after}]]
+  }
+  foreach name $::eco_swept {
+    puts $report "removed $name"
+  }
   if {$chain ne ""} {
     puts $report "scan: new registers between [[lindex $chain 0] getName] and [[lindex $chain 1] getName]"
   }
