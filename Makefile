@@ -10,23 +10,33 @@ ifneq ($(.SHELLSTATUS),0)
 $(error source dates: scripts/source_dates.py failed)
 endif
 
+# Speed grade: the released 900 MHz build by default, the 1.0 GHz grade with GRADE=1g.
+# A grade has build folders, constraints, layout settings and sign-off configurations
+# of its own, named with the suffix _1g (build/cluster_1g, constraints/cluster_1g.func.sdc,
+# flow/cluster/settings_1g.tcl, signoff/cluster_1g.toml), and starts from the base's
+# synthesized netlists, since the RTL is the same.
+GRADE ?=
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+
 include tools/tools.mk
 include flow/cluster.mk
 -include flow/tile.mk
 include flow/checks.mk
 include flow/revision_b.mk
+include flow/grade.mk
 
 .PHONY: all
 all: cluster-placed
 
 # Continuous integration: the sign-off command's function checks, the cluster
 # through placement with equivalence and its checks, the early constraint
-# runs of both levels on their placed layouts, and the own simulation checks
+# runs of both levels of both grades on their placed layouts, and the own
+# simulation checks
 SIGNOFF = $(PIN) signoff
 
-.PHONY: ci ci-function ci-cluster ci-tile
+.PHONY: ci ci-function ci-cluster ci-tile ci-grade
 
-ci: ci-function ci-cluster ci-tile checks
+ci: ci-function ci-cluster ci-tile ci-grade checks
 
 ci-function:
 	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
@@ -39,27 +49,41 @@ ci-tile:
 	$(MAKE) tile-check
 	$(SIGNOFF) run signoff/tile.toml --early build/tile/6_place.def
 
-# Sign-off from a clean checkout: both levels of both revisions to GDS, the
-# engineering changes' proofs, the sign-off command at each level, the own checks
-# and the hand-off views. Every step runs, and the target fails at the end if any
-# of them failed.
+# The 1.0 GHz grade's constraints and taps on its placed layouts
+ci-grade:
+	$(MAKE) GRADE=1g cluster-placed
+	$(SIGNOFF) run signoff/cluster_1g.toml --early build/cluster_1g/6_place.def --out build/signoff/ci_cluster_1g
+	$(MAKE) GRADE=1g tile-placed
+	$(SIGNOFF) run signoff/tile_1g.toml --early build/tile_1g/6_place.def --out build/signoff/ci_tile_1g
+
+# Sign-off from a clean checkout: both levels of both revisions of each grade to
+# GDS, the engineering changes' proofs, the sign-off command at each level, the
+# own checks and the hand-off views. Every step runs, and the target fails at the
+# end if any of them failed.
 SIGNOFF_STEPS := \
   "$(MAKE) cluster-routed cluster-views" \
   "$(MAKE) cluster-check cluster-own-checks cluster-own-checks-bad" \
-  "$(SIGNOFF) run signoff/cluster.toml --out build/signoff/cluster" \
+  "$(SIGNOFF) run signoff/cluster$(GRADE_TAG).toml --out build/signoff/cluster$(GRADE_TAG)" \
   "$(MAKE) tile-routed tile-views" \
   "$(MAKE) tile-check tile-check-routed tile-check-scan tile-vt-share tile-flat-timing tile-flat-clock tile-flat-bad" \
-  "$(MAKE) checks" \
-  "$(SIGNOFF) run signoff/tile.toml --out build/signoff/tile" \
+  $(if $(GRADE),"$(MAKE) grade-checks","$(MAKE) checks") \
+  "$(SIGNOFF) run signoff/tile$(GRADE_TAG).toml --out build/signoff/tile$(GRADE_TAG)" \
   "$(MAKE) tile-b" \
   "$(MAKE) eco-equivalence loop-paths" \
   "$(MAKE) b-own-checks" \
-  "$(SIGNOFF) run signoff/cluster_b.toml --out build/signoff/cluster_b" \
-  "$(SIGNOFF) run signoff/tile_b.toml --out build/signoff/tile_b" \
-  "$(MAKE) handoff"
+  "$(SIGNOFF) run signoff/cluster_b$(GRADE_TAG).toml --out build/signoff/cluster_b$(GRADE_TAG)" \
+  "$(SIGNOFF) run signoff/tile_b$(GRADE_TAG).toml --out build/signoff/tile_b$(GRADE_TAG)" \
+  "$(MAKE) handoff-grade"
 
-.PHONY: signoff
+# Both grades, the released 900 MHz one first
+.PHONY: signoff signoff-grade
 signoff:
+	@failed=0; \
+	$(MAKE) GRADE= signoff-grade || failed=1; \
+	$(MAKE) GRADE=1g signoff-grade || failed=1; \
+	exit $$failed
+
+signoff-grade:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff step: $$step"; \
@@ -67,8 +91,8 @@ signoff:
 	done; \
 	exit $$failed
 
-# The release bars on all four configurations, after a whole sign-off has passed
-RELEASE_CONFIGS := cluster tile cluster_b tile_b
+# The release bars on all eight configurations, after a whole sign-off has passed
+RELEASE_CONFIGS := cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g tile_b_1g
 
 .PHONY: release
 release:

@@ -1,12 +1,16 @@
 # Cluster build
 
-CLUSTER_DIR := build/cluster
+CLUSTER_DIR := build/cluster$(GRADE_TAG)
+# The base build, whose synthesized netlist a speed grade starts from
+CLUSTER_BASE_DIR := build/cluster
 CLUSTER_RTL := rtl/tile_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
   rtl/instruction_bank.sv rtl/load_port.sv rtl/stack_port_address.sv \
   rtl/value_stack.sv rtl/operand_select.sv rtl/processor.sv rtl/cluster.sv
-CLUSTER_SDC := constraints/cluster.func.sdc
+CLUSTER_SDC := constraints/cluster$(GRADE_TAG).func.sdc
+# A grade's layout settings, sourced over the base's
+CLUSTER_GRADE_SETTINGS := $(if $(GRADE),flow/cluster/settings$(GRADE_TAG).tcl)
 # The files that every stage before the tree sources, with its own script
-CLUSTER_FLOW := flow/cluster/settings.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
+CLUSTER_FLOW := flow/cluster/settings.tcl $(CLUSTER_GRADE_SETTINGS) flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
 
 # Settings that every cluster step reads from the environment
 $(CLUSTER_DIR)/%: export LEVEL := cluster
@@ -17,10 +21,22 @@ $(CLUSTER_DIR)/%: export NETLIST := $(CLUSTER_DIR)/synth.v
 $(CLUSTER_DIR)/%: export RTL_FILES := $(CLUSTER_RTL)
 $(CLUSTER_DIR)/%: export RESET := rst
 $(CLUSTER_DIR)/%: export CORNER_LIBS := $(SS_LIBS)
+$(CLUSTER_DIR)/%: export GRADE_SETTINGS := $(CLUSTER_GRADE_SETTINGS)
 
-# Synthesis
+# Synthesis; a grade takes the base's netlist and the stages its proof reads, and is
+# closed by layout alone
+ifeq ($(GRADE),)
 $(CLUSTER_DIR)/synth.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTH_SCRIPT)
 	$(call synth_run,$(CLUSTER_DIR))
+else
+$(CLUSTER_DIR)/synth.v: $(CLUSTER_BASE_DIR)/synth.v $(CLUSTER_SDC)
+	@mkdir -p $(CLUSTER_DIR)
+	rm -rf $(CLUSTER_DIR)/stages && cp -r $(CLUSTER_BASE_DIR)/stages $(CLUSTER_DIR)/stages
+	cp $(CLUSTER_BASE_DIR)/synth.v $@
+
+$(CLUSTER_BASE_DIR)/synth.v: $(CLUSTER_RTL) constraints/cluster.func.sdc $(SYNTH_SCRIPT)
+	$(MAKE) GRADE= cluster-synth
+endif
 
 # Floorplan with macros, taps and pins
 $(CLUSTER_DIR)/1_floorplan.odb: $(CLUSTER_DIR)/synth.v flow/cluster/1_floorplan.tcl $(CLUSTER_FLOW)
@@ -47,7 +63,7 @@ $(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/5_scan_stitch.odb flow/cluster/6_plac
 	$(call pnr_stage,flow/cluster/6_place.tcl,$(CLUSTER_DIR),6_place)
 
 # Clock tree, then setup and hold repair at SS and FF
-CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
+CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl $(CLUSTER_GRADE_SETTINGS) flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(CLUSTER_DIR)/7_cts.odb: $(CLUSTER_DIR)/6_place.odb flow/cluster/7_cts.tcl flow/common/clock_taps.tcl $(CLUSTER_CORNER_FLOW)
 	$(call pnr_stage,flow/cluster/7_cts.tcl,$(CLUSTER_DIR),7_cts)
@@ -122,7 +138,7 @@ cluster-ci: $(CLUSTER_DIR)/5_scan_stitch.odb
 	$(MAKE) cluster-equivalence cluster-early
 
 cluster-early: $(CLUSTER_DIR)/5_scan_stitch.def
-	$(PIN) signoff run signoff/cluster.toml --early $(CLUSTER_DIR)/5_scan_stitch.def
+	$(PIN) signoff run signoff/cluster$(GRADE_TAG).toml --early $(CLUSTER_DIR)/5_scan_stitch.def
 
 cluster-clean:
 	rm -rf $(CLUSTER_DIR)

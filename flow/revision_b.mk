@@ -28,8 +28,9 @@ $(REV_B_DIR)/sources.ok: $(REV_SOURCES) $(ECO1_PATCHES) $(ECO2_PATCHES) flow/rev
 rev-b-sources: $(REV_B1_DIR)/sources.ok $(REV_B_DIR)/sources.ok
 
 # Cells of each change, synthesized alone and written as lists for the change scripts
-ECO_CELLS_DIR := build/eco_cells
-ECO_SDC := constraints/eco_patch.sdc
+# The changes' cells are synthesized at the grade's period
+ECO_CELLS_DIR := build/eco_cells$(GRADE_TAG)
+ECO_SDC := constraints/eco_patch$(GRADE_TAG).sdc
 
 define eco_cells_rules
 $(ECO_CELLS_DIR)/$(1)/synth.v: export TOP := $(1)
@@ -62,7 +63,7 @@ $(1)/final.gds: $(1)/final.def $(4) scripts/merge_gds.py scripts/fold_cell_copie
 	python3 scripts/fold_cell_copies.py $(1)/merged.gds --output $$@
 	rm $(1)/merged.gds
 
-$(1)/views/$(2).views.sdc: constraints/$(2).func.sdc
+$(1)/views/$(2).views.sdc: constraints/$(2)$(GRADE_TAG).func.sdc
 	@mkdir -p $$(dir $$@)
 	grep -v set_driving_cell $$< > $$@
 
@@ -77,7 +78,7 @@ $(1)/views/$(2).lef: $(1)/views/$(2)_ss.lib ;
 endef
 
 # Cluster of revision B: the cancel on the routed base cluster
-CLUSTER_B_DIR := build/cluster_b
+CLUSTER_B_DIR := build/cluster_b$(GRADE_TAG)
 $(CLUSTER_B_DIR)/%: export LEVEL := cluster
 $(CLUSTER_B_DIR)/%: export TOP := cluster
 $(CLUSTER_B_DIR)/%: export OUT_DIR := $(CLUSTER_B_DIR)
@@ -85,6 +86,7 @@ $(CLUSTER_B_DIR)/%: export SDC := $(CLUSTER_SDC)
 $(CLUSTER_B_DIR)/%: export CORNER_LIBS := $(SS_LIBS)
 $(CLUSTER_B_DIR)/%: export ECO_START := $(CLUSTER_DIR)/final.odb
 $(CLUSTER_B_DIR)/%: export ECO_CELLS := $(ECO_CELLS_DIR)/cluster_eco1/cells.tcl
+$(CLUSTER_B_DIR)/%: export GRADE_SETTINGS := $(CLUSTER_GRADE_SETTINGS)
 
 $(CLUSTER_B_DIR)/9_detail_route.odb: $(CLUSTER_DIR)/final.odb $(ECO_CELLS_DIR)/cluster_eco1/cells.tcl \
   flow/cluster/eco1.tcl flow/common/eco.tcl $(CLUSTER_CORNER_FLOW)
@@ -95,8 +97,8 @@ $(eval $(call eco_finish_rules,$(CLUSTER_B_DIR),cluster,$(CLUSTER_CORNER_FLOW),$
 CLUSTER_B_VIEWS := $(foreach corner,ss tt ff,$(CLUSTER_B_DIR)/views/cluster_$(corner).lib)
 
 # Tile of revision B: each change on the routed tile before it, with the cluster of revision B
-TILE_B1_DIR := build/tile_b1
-TILE_B_DIR := build/tile_b
+TILE_B1_DIR := build/tile_b1$(GRADE_TAG)
+TILE_B_DIR := build/tile_b$(GRADE_TAG)
 TILE_B_CLUSTER_LIBS := $(foreach corner,ss tt ff,$(CLUSTER_B_DIR)/views/cluster_$(corner).lib)
 
 define tile_b_settings
@@ -113,6 +115,7 @@ $(1)/%: export LIBS_TT := $(TT_LIBS) $(CLUSTER_B_DIR)/views/cluster_tt.lib
 $(1)/%: export LIBS_FF := $(FF_LIBS) $(CLUSTER_B_DIR)/views/cluster_ff.lib
 $(1)/%: export ECO_START := $(2)
 $(1)/%: export ECO_CELLS := $(ECO_CELLS_DIR)/$(3)/cells.tcl
+$(1)/%: export GRADE_SETTINGS := $(TILE_GRADE_SETTINGS)
 
 $(1)/9_detail_route.odb: $(2) $(ECO_CELLS_DIR)/$(3)/cells.tcl $(CLUSTER_B_VIEWS) flow/tile/$(4).tcl flow/tile/eco_access.tcl flow/common/eco.tcl $(TILE_CORNER_FLOW)
 	$$(call pnr_stage,flow/tile/$(4).tcl,$(1),$(4))
@@ -183,8 +186,8 @@ b-own-checks: $(REV_B_DIR)/sources.ok
 	$(MAKE) cluster-own-checks CHECK_CLUSTER_DIR=$(CLUSTER_B_DIR)
 	$(MAKE) tile-vt-share tile-flat-timing tile-flat-clock CHECK_TILE_DIR=$(TILE_B_DIR) CHECK_CLUSTER_DIR=$(CLUSTER_B_DIR)
 	$(call expect_pass,DEF=$(TILE_B_DIR)/final.def MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_B_DIR)/logs/check_routed.log,tile floorplan)
-	$(MAKE) check-scan SCAN_NAME=cluster_b SCAN_TOP=cluster SCAN_NETLISTS=$(CLUSTER_B_DIR)/final.cells.v SCAN_REPORT=
-	$(MAKE) check-scan SCAN_NAME=tile_b SCAN_TOP=tile SCAN_NETLISTS="$(TILE_B_DIR)/final.cells.v $(CLUSTER_B_DIR)/final.cells.v" SCAN_REPORT=
+	$(MAKE) check-scan SCAN_NAME=cluster_b$(GRADE_TAG) SCAN_TOP=cluster SCAN_NETLISTS=$(CLUSTER_B_DIR)/final.cells.v SCAN_REPORT=
+	$(MAKE) check-scan SCAN_NAME=tile_b$(GRADE_TAG) SCAN_TOP=tile SCAN_NETLISTS="$(TILE_B_DIR)/final.cells.v $(CLUSTER_B_DIR)/final.cells.v" SCAN_REPORT=
 	$(MAKE) check-reset CHECKS_DIR=build/checks_b CHECK_RTL="$(REV_B_CHECK_RTL)"
 
 # Hand-off views of both revisions, each level's from its routed folder: GDS, netlist,
@@ -199,7 +202,7 @@ define handoff_level
 	$(foreach corner,ss tt ff,cp $(3)/views/$(2)_$(corner).spef $(1)/$(2)_$(corner).spef &&) true
 	$(foreach corner,ss tt ff,cp $(3)/views/$(2)_$(corner).lib $(1)/$(2)_$(corner).lib &&) true
 	cp $(3)/views/$(2).lef $(1)/$(2).lef
-	cp constraints/$(2).func.sdc constraints/$(2).shift.sdc $(1)/
+	cp constraints/$(2)$(GRADE_TAG).func.sdc constraints/$(2)$(GRADE_TAG).shift.sdc $(1)/
 	python3 scripts/pin_order.py $(3)/final.def --output $(1)/$(2).pins.csv
 endef
 
@@ -211,11 +214,16 @@ define handoff_revision
 	@echo "handoff: $(1) has $$(ls $(1) | wc -l) files"
 endef
 
-.PHONY: handoff
-handoff: tile-b-cluster-views
+# Both grades' hand-off: build/handoff/a and b at 900 MHz, a_1g and b_1g at 1.0 GHz
+.PHONY: handoff handoff-grade
+handoff:
+	$(MAKE) GRADE= handoff-grade
+	$(MAKE) GRADE=1g handoff-grade
+
+handoff-grade: tile-b-cluster-views
 	$(MAKE) cluster-routed cluster-views tile-routed tile-views tile-b
-	$(call handoff_revision,$(HANDOFF_DIR)/a,$(CLUSTER_DIR),$(TILE_DIR))
-	$(call handoff_revision,$(HANDOFF_DIR)/b,$(CLUSTER_B_DIR),$(TILE_B_DIR))
+	$(call handoff_revision,$(HANDOFF_DIR)/a$(GRADE_TAG),$(CLUSTER_DIR),$(TILE_DIR))
+	$(call handoff_revision,$(HANDOFF_DIR)/b$(GRADE_TAG),$(CLUSTER_B_DIR),$(TILE_B_DIR))
 
 # The cluster's forwarding loop and the cancel's paths, before and after the change
 .PHONY: loop-paths

@@ -1,9 +1,11 @@
 # Tile build
 
-TILE_DIR := build/tile
-TILE_SDC := constraints/tile.func.sdc
+TILE_DIR := build/tile$(GRADE_TAG)
+TILE_BASE_DIR := build/tile
+TILE_SDC := constraints/tile$(GRADE_TAG).func.sdc
+TILE_GRADE_SETTINGS := $(if $(GRADE),flow/tile/settings$(GRADE_TAG).tcl)
 # The files that every stage before the tree sources, with its own script
-TILE_FLOW := flow/tile/settings.tcl flow/tile/session.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
+TILE_FLOW := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) flow/tile/session.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
 
 # The top's own RTL; the clusters enter as hardened blocks through their views
 TILE_RTL := rtl/tile_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reset_control.sv \
@@ -34,6 +36,7 @@ $(TILE_DIR)/%: export LIBS_SS := $(SS_LIBS) $(TILE_CLUSTER_LIB)
 $(TILE_DIR)/%: export CORNER_LIBS := $(SS_LIBS) $(TILE_CLUSTER_LIB)
 $(TILE_DIR)/%: export LIBS_TT := $(TT_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_tt.lib
 $(TILE_DIR)/%: export LIBS_FF := $(FF_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_ff.lib
+$(TILE_DIR)/%: export GRADE_SETTINGS := $(TILE_GRADE_SETTINGS)
 
 # The cluster views come from the cluster's own targets, run in a make of their own
 # because a prerequisite would inherit the tile's settings (MACRO_LEFS names cluster.lef).
@@ -42,9 +45,19 @@ tile-cluster-views:
 
 $(TILE_CLUSTER_LEF): $(TILE_CLUSTER_LIB)
 
-# Synthesis
+# Synthesis; a grade takes the base's netlist, as the cluster does
+ifeq ($(GRADE),)
 $(TILE_DIR)/synth.v: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TILE_CLUSTER_LIB)
 	$(call synth_run,$(TILE_DIR))
+else
+$(TILE_DIR)/synth.v: $(TILE_BASE_DIR)/synth.v $(TILE_SDC)
+	@mkdir -p $(TILE_DIR)
+	rm -rf $(TILE_DIR)/stages && cp -r $(TILE_BASE_DIR)/stages $(TILE_DIR)/stages
+	cp $(TILE_BASE_DIR)/synth.v $@
+
+$(TILE_BASE_DIR)/synth.v: $(TILE_RTL) constraints/tile.func.sdc $(SYNTH_SCRIPT)
+	$(MAKE) GRADE= tile-synth
+endif
 
 # Floorplan with the cluster array, SRAMs, taps and pins
 $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/synth.v $(TILE_CLUSTER_LEF) flow/tile/1_floorplan.tcl $(TILE_FLOW)
@@ -71,7 +84,7 @@ $(TILE_DIR)/6_place.odb: $(TILE_DIR)/5_scan_stitch.odb flow/tile/6_place.tcl $(T
 	$(call pnr_stage,flow/tile/6_place.tcl,$(TILE_DIR),6_place)
 
 # Clock trunk and tree, then setup and hold repair at SS and FF
-TILE_CORNER_FLOW := flow/tile/settings.tcl flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
+TILE_CORNER_FLOW := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_place.odb flow/tile/7_cts.tcl flow/common/clock_taps.tcl $(TILE_CORNER_FLOW)
 	$(call pnr_stage,flow/tile/7_cts.tcl,$(TILE_DIR),7_cts)
@@ -114,7 +127,7 @@ $(TILE_DIR)/views/tile_ss.lib: export CORNER_LIBS := $(SS_LIBS) $(TILE_CLUSTER_L
 $(TILE_DIR)/views/tile_tt.lib: export CORNER_LIBS := $(TT_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_tt.lib
 $(TILE_DIR)/views/tile_ff.lib: export CORNER_LIBS := $(FF_LIBS) $(TILE_CLUSTER_VIEWS)/cluster_ff.lib
 $(TILE_DIR)/views/tile_%.lib: export VIEW_CORNER = $(patsubst tile_%.lib,%,$(notdir $@))
-$(TILE_DIR)/views/tile_%.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/views/tile.views.sdc flow/common/views.tcl flow/tile/settings.tcl flow/common/open.tcl
+$(TILE_DIR)/views/tile_%.lib: $(TILE_DIR)/final.odb $(TILE_DIR)/views/tile.views.sdc flow/common/views.tcl flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) flow/common/open.tcl
 	$(call pnr_stage,flow/common/views.tcl,$(TILE_DIR),views_$*)
 
 TILE_VIEWS := $(foreach corner,ss tt ff,$(TILE_DIR)/views/tile_$(corner).lib)
@@ -125,7 +138,7 @@ $(TILE_DIR)/6_place.v $(TILE_DIR)/reports/scan_chains.txt: $(TILE_DIR)/6_place.o
 
 # Scan shift check through the tile's segments and the four clusters
 tile-check-scan: $(TILE_DIR)/6_place.v $(TILE_DIR)/reports/scan_chains.txt
-	$(MAKE) check-scan SCAN_TOP=tile SCAN_NETLISTS="$(TILE_DIR)/6_place.v $(CLUSTER_DIR)/6_place.v" \
+	$(MAKE) check-scan SCAN_NAME=tile$(GRADE_TAG) SCAN_TOP=tile SCAN_NETLISTS="$(TILE_DIR)/6_place.v $(CLUSTER_DIR)/6_place.v" \
 	  SCAN_REPORT=$(TILE_DIR)/reports/scan_chains.txt PIN_CPUS=$(TILE_CPUS)
 
 # Floorplan targets on the placed tile
@@ -179,10 +192,10 @@ tile-clean:
 tile-signoff-timing tile-signoff: PIN_CPUS = $(TILE_CPUS)
 
 tile-signoff-timing: $(TILE_DIR)/final.def
-	$(PIN) signoff run signoff/tile.toml --only slack,electrical,clocks --out build/signoff/tile_timing
+	$(PIN) signoff run signoff/tile$(GRADE_TAG).toml --only slack,electrical,clocks --out build/signoff/tile$(GRADE_TAG)_timing
 
 tile-signoff: $(TILE_DIR)/final.gds
-	$(PIN) signoff run signoff/tile.toml
+	$(PIN) signoff run signoff/tile$(GRADE_TAG).toml --out build/signoff/tile$(GRADE_TAG)
 
 .PHONY: tile-signoff-timing tile-signoff
 
@@ -222,27 +235,28 @@ tile-flat-timing: $(TILE_FLAT_INPUTS)
 	@mkdir -p $(TILE_FLAT_DIR)
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,ss tt ff,echo "flat timing: $(mode) at $(corner)"; \
-	  $(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/timing_$(mode)_$(corner).log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,constraints/tile.$(mode).sdc,$(corner),$(mode)),flat timing))) \
+	  $(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/timing_$(mode)_$(corner).log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,constraints/tile$(GRADE_TAG).$(mode).sdc,$(corner),$(mode)),flat timing))) \
 	exit $$failed
 
 tile-flat-clock: $(TILE_FLAT_INPUTS)
 	@mkdir -p $(TILE_FLAT_DIR)
 	@failed=0; \
 	$(foreach corner,ss tt ff,echo "flat clock: $(corner)"; \
-	  $(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/clock_$(corner).log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,constraints/tile.func.sdc,$(corner),func),flat clock)) \
+	  $(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/clock_$(corner).log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,$(TILE_SDC),$(corner),func),flat clock)) \
 	exit $$failed
 
 # Damaged inputs, which both checks must judge and fail: a core clock of 700 ps, and a tile whose
 # trunk, tap and delay line are built from the weakest buffer
 tile-flat-bad: $(TILE_FLAT_INPUTS)
 	@mkdir -p $(TILE_FLAT_DIR)/bad
-	sed -E 's/^(create_clock .*-period) 1111/\1 700/' constraints/tile.func.sdc > $(TILE_FLAT_DIR)/bad/tile.func.sdc
+	sed -E 's/^(create_clock .*-period) [0-9]+ (\[get_ports clk\])/\1 700 \2/' $(TILE_SDC) > $(TILE_FLAT_DIR)/bad/tile.func.sdc
+	@grep -q "^create_clock .*-period 700 " $(TILE_FLAT_DIR)/bad/tile.func.sdc || { echo "flat bad: the core clock was not found in $(TILE_SDC)"; exit 1; }
 	sed -E 's/^( *)BUF[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ (clock_(trunk|top_tap|delay)[_0-9]* )/\1BUFx2_ASAP7_75t_R \2/' \
 	  $(CHECK_TILE_DIR)/final.v > $(TILE_FLAT_DIR)/bad/final.v
 	@grep -q "BUFx2_ASAP7_75t_R clock_trunk_" $(TILE_FLAT_DIR)/bad/final.v || { echo "flat bad: the trunk was not found in the netlist"; exit 1; }
 	@failed=0; \
 	$(call tile_flat_run,scripts/flat_timing.tcl,$(TILE_FLAT_DIR)/bad/timing.log,$(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,$(TILE_FLAT_DIR)/bad/tile.func.sdc,ss,func),flat timing) \
-	$(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/bad/clock.log,$(call tile_flat_env,$(TILE_FLAT_DIR)/bad/final.v,constraints/tile.func.sdc,ss,func),flat clock) \
+	$(call tile_flat_run,scripts/flat_clock.tcl,$(TILE_FLAT_DIR)/bad/clock.log,$(call tile_flat_env,$(TILE_FLAT_DIR)/bad/final.v,$(TILE_SDC),ss,func),flat clock) \
 	status=0; \
 	grep -q "^flat timing.*FAIL setup" $(TILE_FLAT_DIR)/bad/timing.log || { echo "flat timing passed a 700 ps clock"; status=1; }; \
 	grep -q "^flat clock.*FAIL" $(TILE_FLAT_DIR)/bad/clock.log || { echo "flat clock passed a weak trunk"; status=1; }; \

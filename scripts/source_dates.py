@@ -68,7 +68,7 @@ def main():
             record[name] = {"sha256": digest, "mtime_ns": os.stat(path).st_mtime_ns}
 
     os.makedirs(os.path.dirname(os.path.abspath(args.record)), exist_ok=True)
-    temporary = args.record + ".new"
+    temporary = f"{args.record}.{os.getpid()}.new"
     with open(temporary, "w") as handle:
         json.dump(record, handle, indent=0, sort_keys=True)
     os.replace(temporary, args.record)

@@ -1,5 +1,5 @@
 # Cluster partition, revision B
-include = ["signoff/cluster.limits.toml", "signoff/cluster_shared.toml"]
+include = ["signoff/cluster.limits.toml", "signoff/cluster_shared.toml", "signoff/cluster_900mhz.toml"]
 design = "designs/cluster_b.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Tile top level, revision B
-include = ["signoff/tile.limits.toml", "signoff/tile_shared.toml"]
+include = ["signoff/tile.limits.toml", "signoff/tile_shared.toml", "signoff/tile_900mhz.toml"]
 design = "designs/tile_b.json"
 
 [files]

@@ -1,12 +1,6 @@
-# Tile sign-off settings shared by both revisions
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tile.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tile.shift.sdc"]
+# Tile sign-off settings shared by both revisions of both speed grades; each grade's
+# modes, functional scan port budgets and cluster power are in tile_900mhz.toml and
+# tile_1ghz.toml
 
 [[macro]]
 name = "fakeram_256x128"
@@ -30,18 +24,6 @@ what = "unread_input"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every access is a whole 32-bit word, so address bits 1:0 are ignored"
 
-# Scan ports in functional mode: scan_in held to the control inputs' budget,
-# scan_out used only in shift mode and given a token budget
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.555]
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.1]
-
 # The tester drives and samples every port on the slow shift clock
 [[timing.port]]
 name = "*"
@@ -61,8 +43,6 @@ load_ff = 10
 # the strap, at its centre and 6 um to either side. The last column of each rail stands over schedule
 # SRAM 4 at the east core edge: VDD on the edge strap at x = 401.76 um, VSS at x = 396.36 um.
 [power]
-# Each cluster counts with its own power on its workload at TT, 54.3 mW.
-macro_mw.cluster = 54.3
 sources.VDD = [
   ["M9", 18.36, 15.6], ["M9", 18.36, 21.6], ["M9", 18.36, 27.6],
   ["M9", 18.36, 58.8], ["M9", 18.36, 64.8], ["M9", 18.36, 70.8],

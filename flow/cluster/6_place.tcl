@@ -15,8 +15,10 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Repair setup at SS ahead of the tree, with room for the clock skew and the wires to come
+# Repair setup at SS ahead of the tree, with room for the clock skew and the wires to come,
+# after what the level holds from repair
 estimate_parasitics -placement
+level_before_repair
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose

@@ -25,6 +25,7 @@ report_clock_latency
 # Hang the SRAMs on the tree ahead of their launching registers
 attach_macro_clocks $sram_clock_pins $macro_clock_lead $macro_clock_pace $macro_clock_step $macro_clock_buffer
 estimate_parasitics -placement
+level_after_tree
 
 # Time against the built tree: the port budgets now count from the mean register arrival
 set ::clock_tree_built 1

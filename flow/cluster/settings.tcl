@@ -94,4 +94,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 # cells the final netlist leaves out (taps and fill, which simulation has no models for)
 set sram_master $macro_master
 proc level_repair_constraints {} {}
+# What the level holds from the first setup repair, and changes in the tree once it is
+# built: nothing in the base
+proc level_before_repair {} {}
+proc level_after_tree {} {}
 set netlist_removed_cells [concat $tap_master $fill_cells]
+
+# A speed grade's own settings, sourced over these (make GRADE=...)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

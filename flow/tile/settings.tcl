@@ -94,3 +94,8 @@ proc level_repair_constraints {} {
     unset_case_analysis [get_ports scan_en]
 }
 set netlist_removed_cells $tap_master
+
+# A speed grade's own settings, sourced over these (make GRADE=...)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,51 @@
+# Cluster constraints, functional mode, 1.0 GHz grade
+
+# Core clock, in ps like every time here
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Port environment, loads in fF
+# scan_en stays free and is timed like any input, so that placement and repair
+# see the shift paths. The shift mode holds it at 1.
+set data_inputs [get_ports {rst fetch_valid fetch_step[*] lane_in[*] load_addr[*] load_wdata[*] load_strobe[*] load_write load_read scan_en scan_in[*] spare_in[*]}]
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Budgets of the grade, from revision A's routed layouts at SS: each port class's share
+# outside the cluster (flat timing, against the cluster registers' mean arrival) and inside
+# it (the cluster's own timing). The specification's timing budgets give the figures.
+# Inputs leave top registers across the tile: up to 576 ps outside at the north clusters,
+# up to 309 ps inside
+set_input_delay {*}$outside -max 620 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+
+# The load window's read and write requests have the longest path inside, through the
+# read-modify-write select (424 ps), and the shortest outside (369 ps)
+set load_requests [get_ports {load_read load_write}]
+set_input_delay {*}$outside -max 450 $load_requests
+set_input_delay {*}$outside -min 0 $load_requests
+
+# result_out feeds the top's 96-to-1 network select before its register: 733 ps outside in
+# revision A, which the top's select must bring down to this share, and 310 ps inside
+set_output_delay {*}$outside -max 640 [get_ports {result_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {result_out[*]}]
+
+# Other outputs cross the tile to a top register: up to 648 ps outside, 299 ps inside
+set other_outputs [get_ports {load_rdata[*] load_done load_error scan_out[*] spare_out[*]}]
+set_output_delay {*}$outside -max 660 $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs

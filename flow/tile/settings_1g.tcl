@@ -1,0 +1,32 @@
+# Tile settings of the 1.0 GHz grade, sourced over the base's (make GRADE=1g)
+# The outline, cluster places, macros, pins, M8 and M9 straps and chain order are the base's:
+# the grade is a drop-in. What the grade changes is below, with the run that showed the need.
+
+# Revision B's margin in the base (design review G2). Revision B's changes lengthen the
+# paths into the access engine's read data and response, run, and the fetch stages, and
+# add nothing to the base cells on them, since every base cell stays as it is. At 900 MHz
+# the changes cost these groups' worst slack 161, 86, 171 and 156 ps (make eco-paths on
+# release 1.0: read data 193.1 to 32.6 ps, response 361.6 to 276.0, run 430.5 to 259.3,
+# fetch stages 734.6 to 578.4). The grade's repairs behind the tree give each group that
+# margin in the base, as added setup uncertainty on its registers' clock pins; the
+# sequencer's issue registers cost nothing (188.7 to 236.0 ps) and keep none.
+set eco_margins {
+  u_core_access.read_data* 161
+  u_core_access.response* 86
+  u_control_registers.run* 171
+  u_schedule_fetch.stage_valid* 156
+}
+if {![llength [info procs base_repair_constraints]]} {
+  rename level_repair_constraints base_repair_constraints
+}
+proc level_repair_constraints {} {
+  base_repair_constraints
+  foreach {pattern margin} $::eco_margins {
+    set pins [get_pins $pattern/CLK]
+    if {![llength $pins]} {
+      error "grade: no register clock pin matches $pattern"
+    }
+    set_clock_uncertainty -setup [expr {33 + $margin}] $pins
+  }
+  puts "grade: revision B's margins on [expr {[llength $::eco_margins] / 2}] groups of the base's registers"
+}
