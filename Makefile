@@ -60,19 +60,24 @@ ci-grade:
 # GDS, the engineering changes' proofs, the sign-off command at each level, the
 # own checks and the hand-off views. Every step runs, and the target fails at the
 # end if any of them failed.
+# RECORD_CONFIGS names the configurations whose figures a run renews in runs/signoff.csv
+# (make signoff RECORD_CONFIGS="tile_1g ..."), after a change that moved them.
+RECORD_CONFIGS ?=
+signoff_run = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1)$(if $(filter $(1),$(RECORD_CONFIGS)), --record)
+
 SIGNOFF_STEPS := \
   "$(MAKE) cluster-routed cluster-views" \
   "$(MAKE) cluster-check cluster-own-checks cluster-own-checks-bad" \
-  "$(SIGNOFF) run signoff/cluster$(GRADE_TAG).toml --out build/signoff/cluster$(GRADE_TAG)" \
+  "$(call signoff_run,cluster$(GRADE_TAG))" \
   "$(MAKE) tile-routed tile-views" \
   "$(MAKE) tile-check tile-check-routed tile-check-scan tile-vt-share tile-flat-timing tile-flat-clock tile-flat-bad" \
   $(if $(GRADE),"$(MAKE) grade-checks","$(MAKE) checks") \
-  "$(SIGNOFF) run signoff/tile$(GRADE_TAG).toml --out build/signoff/tile$(GRADE_TAG)" \
+  "$(call signoff_run,tile$(GRADE_TAG))" \
   "$(MAKE) tile-b" \
   "$(MAKE) eco-equivalence loop-paths" \
   "$(MAKE) b-own-checks" \
-  "$(SIGNOFF) run signoff/cluster_b$(GRADE_TAG).toml --out build/signoff/cluster_b$(GRADE_TAG)" \
-  "$(SIGNOFF) run signoff/tile_b$(GRADE_TAG).toml --out build/signoff/tile_b$(GRADE_TAG)" \
+  "$(call signoff_run,cluster_b$(GRADE_TAG))" \
+  "$(call signoff_run,tile_b$(GRADE_TAG))" \
   "$(MAKE) handoff-grade"
 
 # Both grades, the released 900 MHz one first

@@ -1,4 +1,34 @@
 # Cluster constraints, scan shift mode, 1.0 GHz grade
-# The shift clock stays at 10 ns and the tester's budgets at 4 ns, so the grade's shift
-# mode is the base's.
-source [file join [file dirname [info script]] cluster.shift.sdc]
+# The shift clock stays at 10 ns and the tester's budgets at 4 ns, so this mode is the
+# base's; it is a file of its own so that the grade's hand-off stands alone.
+
+# Shift clock, in ps like every time here
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan_en high so every scan flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Port environment, loads in fF
+set data_inputs [get_ports {rst fetch_valid fetch_step[*] lane_in[*] load_addr[*] load_wdata[*] load_strobe[*] load_write load_read scan_in[*] spare_in[*]}]
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# The tester drives and samples every port on the shift clock
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -12,6 +12,19 @@ cluster,setup_slack_ns,0.043262
 cluster,synth_cells,20017
 cluster,timed_endpoints,19486
 cluster,wire_length_um,376657
+cluster_1g,bench_lut_evals_per_cycle,64
+cluster_1g,cell_area_um2,3672.69
+cluster_1g,core_area_um2,21504.9
+cluster_1g,die_area_um2,22167.4
+cluster_1g,excepted_endpoints,0
+cluster_1g,exceptions,1
+cluster_1g,hold_slack_ns,0.005713
+cluster_1g,period_ns,1
+cluster_1g,power_mw,60.4471
+cluster_1g,setup_slack_ns,0.037107
+cluster_1g,synth_cells,20017
+cluster_1g,timed_endpoints,19486
+cluster_1g,wire_length_um,374848
 cluster_b,bench_lut_evals_per_cycle,64
 cluster_b,cell_area_um2,3568.28
 cluster_b,core_area_um2,21504.9

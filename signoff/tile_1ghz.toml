@@ -21,6 +21,6 @@ modes = ["func"]
 output_ns = [0.0, 0.1]
 
 [power]
-# Each cluster counts with its own power on its workload at TT, from the grade's cluster
-# sign-off.
-macro_mw.cluster = 60.3
+# Each cluster counts with its own power on its workload at TT: 60.4 mW in the grade's
+# cluster sign-off (54.3 mW at 900 MHz).
+macro_mw.cluster = 60.4
