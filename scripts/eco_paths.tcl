@@ -6,14 +6,7 @@
 # changes cost. Prints "eco paths: GROUP SLACK START END" and writes REPORT; a group whose
 # ends are not found fails the run.
 
-source flow/common/open.tcl
-source flow/tile/settings.tcl
-read_db $::env(ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] read_routed.tcl]
 
 proc ends {pattern pin} {
     set pins [get_pins -quiet $pattern/$pin]

@@ -1,12 +1,6 @@
 # Forwarding loop and cancel paths of a routed cluster
 
-source flow/common/open.tcl
-source flow/cluster/settings.tcl
-read_db $::env(ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints
-read_spef $::env(SPEF)
+source [file join [file dirname [info script]] read_routed.tcl]
 
 # Worst setup path of the loop: result flop through the forwarding select and the LUT
 # back to a result flop, then into the result clock gate's enable

@@ -23,13 +23,13 @@ FIGURES = [
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("configs", nargs="+", help="configuration names, as build/signoff/NAME")
+    parser.add_argument("configs", nargs="+", help="configuration names, as build/signoff/NAME, or a run's folder")
     parser.add_argument("--folder", default="build/signoff")
     args = parser.parse_args()
 
     values = {}
     for config in args.configs:
-        path = f"{args.folder}/{config}/report.json"
+        path = f"{config}/report.json" if "/" in config else f"{args.folder}/{config}/report.json"
         try:
             figures = json.load(open(path))["figures"]
         except (OSError, ValueError, KeyError) as error:
@@ -44,7 +44,7 @@ def main():
     print()
     print("   * - Figure")
     for config in args.configs:
-        print(f"     - ``{config}``")
+        print(f"     - ``{config.rstrip('/').split('/')[-1]}``")
     for key, label in FIGURES:
         print(f"   * - {label}")
         for config in args.configs:

@@ -3,15 +3,8 @@
 # SLVT and their clock no earlier than in the base, so that the SRAMs' input hold does not
 # fall to hold buffers (design review G4). Prints "sram launch: ..." and writes REPORT.
 
-source flow/common/open.tcl
-source flow/$::env(LEVEL)/settings.tcl
+source [file join [file dirname [info script]] read_routed.tcl]
 source flow/common/clock_taps.tcl
-read_db $::env(ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 
 set srams [get_cells -quiet -filter "ref_name == $sram_master" *]
 if {![llength $srams]} {
