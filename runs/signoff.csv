@@ -52,6 +52,20 @@ tile,setup_slack_ns,0.172264
 tile,synth_cells,9849
 tile,timed_endpoints,6906
 tile,wire_length_um,367410
+tile_1g,bench_lut_evals_per_cycle,64
+tile_1g,cell_area_um2,2073.67
+tile_1g,core_area_um2,116785
+tile_1g,die_area_um2,165999
+tile_1g,excepted_endpoints,8
+tile_1g,exceptions,12
+tile_1g,hold_slack_ns,0.008525
+tile_1g,max_delays_ns,1
+tile_1g,period_ns,1
+tile_1g,power_mw,279.831
+tile_1g,setup_slack_ns,0.105286
+tile_1g,synth_cells,9849
+tile_1g,timed_endpoints,6906
+tile_1g,wire_length_um,365963
 tile_b,bench_lut_evals_per_cycle,64
 tile_b,cell_area_um2,2195.65
 tile_b,core_area_um2,116785
