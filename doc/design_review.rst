@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan added
-cases R1 to R4, and the review of revision B's plan added cases E1 to E8. Each
+cases R1 to R4, the review of revision B's plan added cases E1 to E8, and the
+review of the 1.0 GHz grade's plan added cases G1 to G4. Each
 row gives the failing case, its severity, the fix (or the reason for none) and
 the test or run that covers it. Bench runs are named as ``+test=NAME`` of the
 tile testbench; the ``stop_*`` tests are revision B's, run in the groups that
@@ -236,3 +237,45 @@ revision B's bench list gives them.
      - The stop clears ``run``, unless a ``CONTROL`` write lands at the stop
        edge. Software sets ``run`` to resume.
      - Bench ``stop_review``
+   * - G1
+     - The tile's share of the static drop fails at 1.0 GHz: with the SRAMs at
+       4.44 mW and the clusters' switching power following the clock, the
+       tile would read about 2.16% and 2.11% of its 2.0%, and the M8 and M9
+       straps are the tile's supply pins.
+     - Serious
+     - The grade shares the 3% as 0.6% in the cluster and 2.4% at the tile
+       (its locked limits); the grid stays as in A, below M8 too, unless a
+       drop check asks for a change.
+     - Sign-off drop checks of ``cluster_1g`` and ``tile_1g`` (and of both
+       revision B configurations), with the grade's cluster power
+   * - G2
+     - Revision B cannot follow onto the grade: its worst tile path (AXI
+       request address through the new decode to the access engine's read
+       data) would miss by about 70 ps at 1.0 ns while the change holds every
+       base cell, and its cells are synthesized at 1,111 ps.
+     - Serious
+     - The grade covers both revisions; its base tile is repaired with the
+       margin that revision B costs at 900 MHz on the paths the changes
+       lengthen; the change's cells are synthesized at the configuration's
+       period and sized for setup in the change stage.
+     - Sign-off of ``tile_b_1g``; the paths' table before and after the
+       changes (``make eco-paths``) in ``runs/grade_1g.rst``
+   * - G3
+     - Two of the plan's levers do not exist (the processor block's shape is
+       fixed and the north clusters' nets already use M7), and the cluster
+       needs about 68 ps.
+     - Minor
+     - Threshold voltage and sizing within the 35% SLVT share, useful skew
+       within the skew target, placement and repeaters; the ``result_out``
+       split moves to 0.64 ns outside.
+     - Sign-off timing of ``cluster_1g`` and ``tile_1g``; the SLVT share
+       check of both levels; flat timing across the tile
+   * - G4
+     - SRAM input hold at FF has no room for a faster register tree or faster
+       launching flops; either turns into hold buffers.
+     - Minor
+     - The launching registers keep revision A's clock arrival at FF or
+       later and stay off SLVT, the cells that feed only SRAM inputs keep
+       their cells, and the SRAM-input hold buffers are counted against A's 32.
+     - Sign-off hold at FF of ``cluster_1g``; ``make GRADE=1g sram-launch``
+       (arrival, threshold voltage and hold buffers) in ``runs/grade_1g.rst``

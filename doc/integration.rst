@@ -52,6 +52,17 @@ The two revisions differ in these ways:
   which are under 2% of each level's cells. The abstracts, pin orders and
   constraints are the same.
 
+The 1.0 GHz grade ships both revisions too. ``make handoff`` adds them in
+``build/handoff/a_1g`` and ``build/handoff/b_1g``, with the same files; the
+constraints are named ``tile_1g.func.sdc``, ``tile_1g.shift.sdc`` and the
+cluster's. The grade is a drop-in for the 900 MHz tile: its abstracts and pin
+orders equal revision A's (``make GRADE=1g grade-drop-in`` compares them), and
+its outline, macros, supply pins, bumps and chain order are the same. Its
+netlists, layouts, parasitics and timing views are its own, and the chip times
+it with its own views at 1.000 ns. The links, ``step_sync`` and AXI4-Lite keep
+their share of the shorter period (400, 500 and 900 ps), so neighbouring tiles
+must run the same grade.
+
 Each Liberty view, the tile's and the cluster's, is written in a session with
 only its own corner loaded, and from constraints without the ports' driving
 cell, because the slow corner's clock to output would otherwise hide hold

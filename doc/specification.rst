@@ -513,3 +513,113 @@ Since every stop clears ``run``, the tiles stay stopped until software has set
 ``run`` in each of them. Resume them as you start them, by withholding
 ``step_sync`` until every write has landed, so that they all resume on the
 same edge at the same step.
+
+Speed grade: 1.0 GHz
+--------------------
+
+The grade runs both revisions at 1.000 ns at SS, as a drop-in for the same chip
+floorplan. It is built again from revision A's synthesized netlists (the RTL,
+model and bench are those of release 1.0) and closed by layout alone: the
+repairs at the new period choose threshold voltages and sizes, the grade's
+settings (``flow/cluster/settings_1g.tcl``, ``flow/tile/settings_1g.tcl``) add
+what is listed below, and revision B is made by the same two changes on the
+grade's routed databases. ``make GRADE=1g`` builds it into folders of its own
+(``build/cluster_1g``, ``build/tile_1g``, ``build/cluster_b_1g``,
+``build/tile_b_1g``), with the constraints ``constraints/*_1g.*.sdc``; without
+``GRADE`` the same commands build release 1.0's 900 MHz grade, unchanged.
+
+Outlines, macro places and orientations, signal, clock and supply pins (the
+tile's M8 and M9 straps and bumps included), cluster places and chain order
+are revision A's, so the cluster's and the tile's LEF abstracts and pin order
+files are equal to A's; ``make GRADE=1g grade-drop-in`` compares them.
+
+.. list-table:: Budgets of the grade (the specification's)
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz
+     - 1.0 GHz
+   * - ``clk``, ``axi_clk``, scan shift
+     - 1.111, 2.222, 10 ns
+     - 1.000, 2.000, 10 ns
+   * - Links in and out
+     - 445 ps
+     - 400 ps
+   * - ``step_sync``, ``axi_phase``, ``scan_in`` (functional)
+     - 555 ps
+     - 500 ps
+   * - AXI4-Lite in and out
+     - 1,000 ps of 2,222
+     - 900 ps of 2,000
+   * - Static drop, cluster and tile
+     - 1.0% and 2.0%, SRAM at 4.0 mW
+     - 0.6% and 2.4%, SRAM at 4.44 mW
+   * - Insertion from the corner pin, ``clk`` and ``axi_clk``; skew
+     - 595 and 714 ps; 100 ps
+     - the same
+   * - SLVT share at each level
+     - at most 35%
+     - the same
+
+Cluster port budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are derived again from revision A's routed layouts at SS. For each
+class of port, flat timing across both levels gives the top's share of the
+worst path (measured against the cluster registers' mean clock arrival, as the
+budgets are), and the cluster's own timing gives the share inside. At 1.0 ns
+the two must fit in 967 ps (the period less 33 ps of uncertainty).
+
+.. list-table:: Cluster port budgets of the grade (outside delay, of 1.000 ns)
+   :header-rows: 1
+
+   * - Ports
+     - Outside in A
+     - Inside in A
+     - Budget
+     - Reason
+   * - Inputs but the load requests
+     - up to 576 ps (``fetch_step`` and the load data at the north clusters)
+     - up to 309 ps
+     - 0.62 ns
+     - The wire across the tile does not shrink with the period; the cluster
+       keeps 347 ps for its edge registers
+   * - ``load_read``, ``load_write``
+     - up to 369 ps
+     - 424 ps (through the read-modify-write select)
+     - 0.45 ns
+     - Shortest outside, longest inside
+   * - ``result_out``
+     - up to 733 ps
+     - 310 ps
+     - 0.64 ns
+     - Together 76 ps over the 967 ps: the top's 96-to-1 select takes most of
+       the cut, since the cluster's part is a register and its output wire
+   * - Other outputs
+     - up to 648 ps
+     - 299 ps
+     - 0.66 ns
+     - Wire to the top's access engine
+
+The shift mode keeps its 4 ns budgets. ``signoff/cluster_1ghz.toml`` holds the
+same figures as the sign-off command's limits.
+
+What the grade's layout adds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM input hold. Each SRAM meets its 55 ps input hold at FF by its clock's lead
+over the registers that launch its inputs, with a few picoseconds to spare. A
+faster launching tree, faster launching flops or faster cells between them
+turn into hold buffers. The grade's cluster keeps the cells that feed only SRAM
+inputs as synthesis gave them, and once the tree is built, every clock leaf of
+launching registers whose earliest arrival at FF comes before revision A's
+mean (128.7 ps) takes a buffer ahead of those registers, unless the leaf
+already arrives late at SS. The launching registers are not SLVT.
+
+Revision B's margin in the base. Revision B's changes lengthen the paths into
+the access engine's read data and response, into ``run`` and into the fetch
+stages, and may not touch a base cell. The grade's tile repairs these groups
+with the margin that the changes cost at 900 MHz (161, 86, 171 and 156 ps),
+given as added setup uncertainty on their registers' clocks during the repairs
+behind the tree. The change's own cells are synthesized at 1.0 ns
+(``constraints/eco_patch_1g.sdc``) and sized for setup in the change stage.

@@ -89,3 +89,9 @@ grade-drop-in-bad: $(CLUSTER_BASE_DIR)/views/pins.csv $(CLUSTER_DIR)/views/pins.
 # with its failure demonstration, and scan shift through the grade's cluster chains
 grade-checks: grade-drop-in grade-drop-in-bad
 	$(MAKE) check-scan SCAN_NAME=cluster$(GRADE_TAG) SCAN_NETLISTS=$(CLUSTER_DIR)/6_place.v SCAN_REPORT=$(CLUSTER_DIR)/reports/scan_chains.txt
+
+# Cells of each routed level by kind (scripts/cell_kinds.py), for the README's count
+.PHONY: cell-kinds
+cell-kinds: $(CLUSTER_DIR)/final.def $(TILE_DIR)/final.def
+	python3 scripts/cell_kinds.py $(CLUSTER_DIR)/final.def --csv $(CLUSTER_DIR)/reports/cell_kinds.csv
+	python3 scripts/cell_kinds.py $(TILE_DIR)/final.def --csv $(TILE_DIR)/reports/cell_kinds.csv

@@ -38,6 +38,19 @@ cluster_b,setup_slack_ns,0.043261
 cluster_b,synth_cells,20048
 cluster_b,timed_endpoints,19491
 cluster_b,wire_length_um,376786
+cluster_b_1g,bench_lut_evals_per_cycle,64
+cluster_b_1g,cell_area_um2,3673.78
+cluster_b_1g,core_area_um2,21504.9
+cluster_b_1g,die_area_um2,22167.4
+cluster_b_1g,excepted_endpoints,0
+cluster_b_1g,exceptions,1
+cluster_b_1g,hold_slack_ns,0.005713
+cluster_b_1g,period_ns,1
+cluster_b_1g,power_mw,60.4486
+cluster_b_1g,setup_slack_ns,0.037106
+cluster_b_1g,synth_cells,20135
+cluster_b_1g,timed_endpoints,19491
+cluster_b_1g,wire_length_um,375001
 tile,bench_lut_evals_per_cycle,64
 tile,cell_area_um2,2167.81
 tile,core_area_um2,116785
@@ -80,3 +93,17 @@ tile_b,setup_slack_ns,0.040941
 tile_b,synth_cells,9950
 tile_b,timed_endpoints,7014
 tile_b,wire_length_um,373973
+tile_b_1g,bench_lut_evals_per_cycle,64
+tile_b_1g,cell_area_um2,2101.46
+tile_b_1g,core_area_um2,116785
+tile_b_1g,die_area_um2,165999
+tile_b_1g,excepted_endpoints,8
+tile_b_1g,exceptions,12
+tile_b_1g,hold_slack_ns,0.00726
+tile_b_1g,max_delays_ns,1
+tile_b_1g,period_ns,1
+tile_b_1g,power_mw,279.884
+tile_b_1g,setup_slack_ns,0.105036
+tile_b_1g,synth_cells,9690
+tile_b_1g,timed_endpoints,7014
+tile_b_1g,wire_length_um,372572
