@@ -560,6 +560,14 @@ files are equal to A's; ``make GRADE=1g grade-drop-in`` compares them.
    * - SLVT share at each level
      - at most 35%
      - the same
+   * - Throughput
+     - 64 LUT4 evaluations per cycle
+     - the same
+   * - Revision B's changes
+     - 2% of each level's cells added or moved, per change and together; new
+       flops on existing clock leaves and chains; macros, grid and pins fixed
+     - the same, counted on the grade's base (cluster 27,635 cells, top
+       17,837)
 
 Cluster port budgets at 1.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -623,3 +631,58 @@ with the margin that the changes cost at 900 MHz (161, 86, 171 and 156 ps),
 given as added setup uncertainty on their registers' clocks during the repairs
 behind the tree. The change's own cells are synthesized at 1.0 ns
 (``constraints/eco_patch_1g.sdc``) and sized for setup in the change stage.
+
+Drop, threshold voltage and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is revision A's at every layer: the sign-off drop checks of the grade
+read 0.43% in the cluster (of 0.6%) and 2.17% on VDD and 2.11% on VSS at the
+tile (of 2.4%), with each cluster counted at its own 60.4 mW, so no grid change
+was needed below M8 either. The peaks stand where they stood in A, at
+``u_cluster_3`` on VDD and ``u_cluster_2`` on VSS.
+
+The repairs at 1.0 ns made 28.5% of the cluster's cells SLVT (A: 4.4%) and
+8.3% of the top's (A: 6.0%), under the 35% ceiling at each level. The power
+check runs at TT, where the cells' leakage grows by 9% in the cluster and 1%
+at the top; the total grows by 11% at both levels, as the clock does. The
+figures are the command's own categories, which overlap, so they do not add
+up to the total.
+
+.. list-table:: Power of both grades from the sign-off power check at TT on the bench's workload, mW
+   :header-rows: 1
+
+   * - Figure
+     - ``cluster``
+     - ``cluster_1g``
+     - ``tile``
+     - ``tile_1g``
+   * - Total
+     - 54.344
+     - 60.447
+     - 251.689
+     - 279.831
+   * - Cells, internal
+     - 20.237
+     - 22.575
+     - 12.905
+     - 14.335
+   * - Cells, switching
+     - 1.039
+     - 1.186
+     - 0.913
+     - 1.017
+   * - Cells, leakage
+     - 1.069
+     - 1.166
+     - 0.671
+     - 0.679
+   * - Clock tree
+     - 0.758
+     - 0.933
+     - 0.593
+     - 0.686
+   * - Macros (SRAMs; at the tile, also the clusters)
+     - 52.432
+     - 58.107
+     - 250.021
+     - 277.981

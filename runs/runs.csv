@@ -28,3 +28,15 @@ clean_signoff_2,2026-12-20,both,signoff,149.8,0.0,6.2,0,0,18607,,make signoff fr
 tile_scan_enable_repair,2026-12-20,tile,signoff,172.3,0.0,9.0,0,,18502,,restitched tile: 38 scan enable pins at 355 ps slew (limit 320) until the repairs ran with scan_en free; electrical and slack pass
 clean_signoff_3,2026-12-20,both,signoff,172.3,0.0,9.0,0,0,18502,,make signoff from a clean checkout of b63935e in 86 min: SIGNOFF PASS for cluster (29 checks) tile (30) cluster_b (30) and tile_b (31); tile_b setup +40.9 ps hold +8.7 ps; 270 cells added and 0 moved by the tile changes; every own check and the three equivalence proofs pass
 release_1_0,2026-12-20,both,release,172.3,0.0,9.0,0,0,18502,,make release on the clean build of b63935e in 70 min: SIGNOFF PASS under the release bars for cluster tile cluster_b and tile_b
+grade_cluster_run1,2026-12-20,cluster_1g,final,28.1,0.0,6.6,0,,27521,,A's netlist and settings at 1.0 ns: flow setup at SS and hold at FF; SLVT 27.8%; 151 hold buffers on SRAM inputs (A 32); launch clock at FF 116.1 earliest 126.8 mean (A 122.2 128.7)
+grade_cluster_run2,2026-12-20,cluster_1g,final,26.6,0.0,2.6,0,,27205,,cells that feed only SRAM inputs held from the setup repair: launch clock 105.3 / 117.2 ps and 181 SRAM hold buffers; failed review G4
+grade_cluster_run3,2026-12-20,cluster_1g,final,24.7,0.0,5.7,0,,27059,,launch leaves under 128.7 ps at FF delayed in two rounds (75 leaves): launch clock 122.5 / 129.3 ps and 69 SRAM hold buffers; insertion 250.7 ps at SS over the cluster's 250
+grade_cluster_run4,2026-12-20,cluster_1g,final,45.2,0.0,4.0,0,,27635,,and no delay on a leaf past 228 ps at SS (60 leaves): launch clock 122.3 / 131.2 ps; 86 SRAM hold buffers; insertion 247.2 ps; the grade's cluster
+grade_tile_run1,2026-12-20,tile_1g,final,77.9,0.0,4.2,0,,,,A's settings with cluster run 1: top flow setup and hold; flat +61.6 ps at SS
+grade_tile_run2,2026-12-20,tile_1g,final,80.8,0.0,13.5,0,,,,with cluster run 4: flat +55.9 ps at SS and +6.9 ps hold at FF; read data +118.7 ps in the base
+grade_b_run1,2026-12-20,tile_b_1g,eco1,,,,,,,,failed: no single cell read all four fetch stage registers (repair had buffered stage_valid[2]); the gate binding now looks through buffers
+grade_b_run2,2026-12-20,tile_b_1g,final,-84.0,-514.6,6.7,,,,,both changes on tile run 2: request address through the new decode to the new breakpoint registers on x1 cells; read data -47.4 ps
+grade_tile_run3,2026-12-20,tile_1g,final,90.9,0.0,13.6,0,,17837,,base repaired with revision B's margin (read data 161 response 86 run 171 fetch stages 156 ps): read data +238.3 ps; the grade's tile
+grade_b_run3,2026-12-20,tile_b_1g,eco1,,,,,,,,failed: the change's setup repair rebuilt a cell and the stage read a net it had removed; nets are now found by name
+grade_b_run4,2026-12-20,tile_b_1g,final,90.6,0.0,7.2,,,18070,,change cells sized for setup in the change stage: read data +112.3 ps; 266 added 33 removed 0 moved
+grade_signoff_records,2026-12-20,grade,signoff,105.0,0.0,7.3,0,0,17837,,record runs: SIGNOFF PASS for cluster_1g (28 checks) tile_1g (29) cluster_b_1g (29) tile_b_1g (30); cluster setup +37.1 ps hold +5.7 ps; tile setup +105.3 ps hold +8.5 ps; drop 0.43% and 2.17%
