@@ -27,15 +27,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Budgets of the grade, from revision A's routed layouts at SS: each port class's share
-# outside the cluster (flat timing, against the cluster registers' mean arrival) and inside
-# it (the cluster's own timing). The specification's timing budgets give the figures.
-# Inputs leave top registers across the tile: up to 576 ps outside at the north clusters,
+# outside the cluster (make port-budgets: flat timing, against the cluster registers' mean
+# arrival) and inside it (the cluster's own timing). The specification gives the figures.
+# Inputs leave top registers across the tile: up to 595 ps outside at the north clusters,
 # up to 309 ps inside
 set_input_delay {*}$outside -max 620 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
 # The load window's read and write requests have the longest path inside, through the
-# read-modify-write select (424 ps), and the shortest outside (369 ps)
+# read-modify-write select (424 ps), and the shortest outside (389 ps)
 set load_requests [get_ports {load_read load_write}]
 set_input_delay {*}$outside -max 450 $load_requests
 set_input_delay {*}$outside -min 0 $load_requests
@@ -45,7 +45,7 @@ set_input_delay {*}$outside -min 0 $load_requests
 set_output_delay {*}$outside -max 640 [get_ports {result_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {result_out[*]}]
 
-# Other outputs cross the tile to a top register: up to 648 ps outside, 299 ps inside
+# Other outputs cross the tile to a top register: up to 628 ps outside, 299 ps inside
 set other_outputs [get_ports {load_rdata[*] load_done load_error scan_out[*] spare_out[*]}]
 set_output_delay {*}$outside -max 660 $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs

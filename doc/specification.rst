@@ -2,7 +2,8 @@ Emulation processor tile
 ========================
 
 The tile is the compute unit of a 64-tile emulation processor chip in ASAP7.
-It runs at 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C). A compiled
+It runs at 900 MHz (1.111 ns) at the SS corner (0.63 V, 100 C), and in a
+second speed grade at 1.0 GHz (`Speed grade: 1.0 GHz`_). A compiled
 program executes one step per core cycle. In every step each of the tile's
 ``4 * PROCESSORS`` Boolean processors evaluates one LUT4, takes its operands
 through its cluster's scheduled crossbar and writes its result to its own value
@@ -574,9 +575,11 @@ Cluster port budgets at 1.0 ns
 
 The budgets are derived again from revision A's routed layouts at SS. For each
 class of port, flat timing across both levels gives the top's share of the
-worst path (measured against the cluster registers' mean clock arrival, as the
-budgets are), and the cluster's own timing gives the share inside. At 1.0 ns
-the two must fit in 967 ps (the period less 33 ps of uncertainty).
+worst path, measured against the cluster registers' mean clock arrival as the
+budgets are (``make port-budgets``, ``scripts/port_budgets.tcl``), and the
+cluster's own timing gives the share inside (``make path-classes-cluster``:
+the period less the uncertainty, the budget and the slack). At 1.0 ns the two
+must fit in 967 ps (the period less 33 ps of uncertainty).
 
 .. list-table:: Cluster port budgets of the grade (outside delay, of 1.000 ns)
    :header-rows: 1
@@ -587,13 +590,13 @@ the two must fit in 967 ps (the period less 33 ps of uncertainty).
      - Budget
      - Reason
    * - Inputs but the load requests
-     - up to 576 ps (``fetch_step`` and the load data at the north clusters)
+     - up to 595 ps (``fetch_step`` and the load data at the north clusters)
      - up to 309 ps
      - 0.62 ns
      - The wire across the tile does not shrink with the period; the cluster
        keeps 347 ps for its edge registers
    * - ``load_read``, ``load_write``
-     - up to 369 ps
+     - up to 389 ps
      - 424 ps (through the read-modify-write select)
      - 0.45 ns
      - Shortest outside, longest inside
@@ -604,7 +607,7 @@ the two must fit in 967 ps (the period less 33 ps of uncertainty).
      - Together 76 ps over the 967 ps: the top's 96-to-1 select takes most of
        the cut, since the cluster's part is a register and its output wire
    * - Other outputs
-     - up to 648 ps
+     - up to 628 ps
      - 299 ps
      - 0.66 ns
      - Wire to the top's access engine

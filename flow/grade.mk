@@ -95,3 +95,13 @@ grade-checks: grade-drop-in grade-drop-in-bad
 cell-kinds: $(CLUSTER_DIR)/final.def $(TILE_DIR)/final.def
 	python3 scripts/cell_kinds.py $(CLUSTER_DIR)/final.def --csv $(CLUSTER_DIR)/reports/cell_kinds.csv
 	python3 scripts/cell_kinds.py $(TILE_DIR)/final.def --csv $(TILE_DIR)/reports/cell_kinds.csv
+
+# The top's share of each cluster port's worst path, flat on the base's routed layouts at SS
+# (scripts/port_budgets.tcl): the outside delays from which the grade's cluster budgets are
+# derived
+.PHONY: port-budgets
+port-budgets: $(TILE_FLAT_INPUTS)
+	@mkdir -p $(TILE_FLAT_DIR)
+	SETUP_UNCERTAINTY=33 $(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,$(TILE_SDC),ss,func) \
+	  $(PNR) scripts/port_budgets.tcl > $(TILE_FLAT_DIR)/port_budgets.log 2>&1 || { tail -5 $(TILE_FLAT_DIR)/port_budgets.log; exit 1; }
+	@grep "^port budgets" $(TILE_FLAT_DIR)/port_budgets.log
