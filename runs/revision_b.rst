@@ -205,3 +205,17 @@ configurations in 70 minutes::
    SIGNOFF PASS tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS cluster_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS tile_b: 31 passed; not applicable: antenna, rebuilt, faults
+
+After release 1.0
+-----------------
+
+The figures above are release 1.0's. For the 1.0 GHz grade the change
+scripts were improved, and the same scripts build revision B at 900 MHz: the
+new registers of a change spread over the nearest clock leaves of their root,
+at most four a leaf, and the change's cells are sized for setup in the change
+stage. At 900 MHz the tile's change 1 now adds 245 cells and change 2 adds 40
+(285 of 372), the six leaves of change 1 take four registers each and their
+base sinks arrive at most 10 ps later (25 ps on one leaf before), and the
+flow reads +91.2 ps of setup at SS (+38.1 ps with the leaves spread but no
+sizing). ``runs/grade_1g.rst`` records these runs and the grade's; the renewed
+sign-off figures are in ``runs/signoff.csv``.
