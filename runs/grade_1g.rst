@@ -355,3 +355,39 @@ one leaf in release 1.0. Change 1 removes 33 base cells, found by the
 stage's sweep of cells that drive nothing: the same 32 synthesized cells in
 both grades and one repair buffer each (``load_slew14171`` at 900 MHz,
 ``load_slew8681`` in the grade), listed under ``[frozen] except``.
+
+Sign-off
+--------
+
+Each configuration of the grade was first run once with ``--record`` (its
+figures went to ``runs/signoff.csv``). Then ``make signoff`` from a clean
+checkout of ``704c1c7`` built and signed off all eight configurations in 186
+minutes on 8 cores, renewing revision B's 900 MHz figures, and ended with exit
+0::
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tile_b: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS cluster_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b_1g: 31 passed; not applicable: antenna, rebuilt, faults
+
+Lines of the grade's reports::
+
+   cluster_1g slack   setup/func/SS: 0.037107 ns (at least 0), scan_en to g_processor[14].u_processor.u_decode_gate.u_icg/SE
+   cluster_1g ir      drop 0.4297 % (at most 0.6)
+   tile_1g slack      setup/func/SS: 0.10529 ns (at least 0), u_cluster_1/result_out[9] to u_network.link_out[21]$_SDFF_PP0_/D
+   tile_1g ir         drop/VDD: 2.1653 % (at most 2.4), 15.2 mV at u_cluster_3; drop/VSS: 2.1144 % (at most 2.4), 14.8 mV at u_cluster_2
+   tile_1g drc        the deck ran on 337 of the die's 1681 windows; 0 violations
+   tile_b_1g goals    cells_added: 266 (at most 356); cells_moved: 0 (at most 356)
+   cluster_b_1g goals cells_added: 10 (at most 552); cells_moved: 0 (at most 552)
+   tile_b_1g mutants  all: 100 % (at least 85), 30 of 30 caught; control: 90 % (at least 70), 18 of 20
+
+The grade's own checks in that run: cluster utilization 55.6%, SLVT 28.5%
+(cluster) and 8.3% (top), insertion 247.2 ps and skew 43.3 ps in the cluster
+at SS; flat +55.9 ps setup at SS and +6.9 ps hold at FF; ``clk`` insertion
+512.2 ps and skew 69.4 / 71.8 / 75.3 ps at SS / TT / FF; drop-in equal to A
+at both levels, and failing on the moved clock pin; scan shift through every
+chain of both levels and of revision B.

@@ -80,19 +80,19 @@ tile_1g,synth_cells,9849
 tile_1g,timed_endpoints,6906
 tile_1g,wire_length_um,365963
 tile_b,bench_lut_evals_per_cycle,64
-tile_b,cell_area_um2,2195.65
+tile_b,cell_area_um2,2197.47
 tile_b,core_area_um2,116785
 tile_b,die_area_um2,165999
 tile_b,excepted_endpoints,8
 tile_b,exceptions,12
-tile_b,hold_slack_ns,0.008697
+tile_b,hold_slack_ns,0.008737
 tile_b,max_delays_ns,1.111
 tile_b,period_ns,1.111
-tile_b,power_mw,251.731
-tile_b,setup_slack_ns,0.040941
+tile_b,power_mw,251.74
+tile_b,setup_slack_ns,0.102559
 tile_b,synth_cells,9950
 tile_b,timed_endpoints,7014
-tile_b,wire_length_um,373973
+tile_b,wire_length_um,374296
 tile_b_1g,bench_lut_evals_per_cycle,64
 tile_b_1g,cell_area_um2,2101.46
 tile_b_1g,core_area_um2,116785
