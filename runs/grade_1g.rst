@@ -391,3 +391,25 @@ at SS; flat +55.9 ps setup at SS and +6.9 ps hold at FF; ``clk`` insertion
 512.2 ps and skew 69.4 / 71.8 / 75.3 ps at SS / TT / FF; drop-in equal to A
 at both levels, and failing on the moved clock pin; scan shift through every
 chain of both levels and of revision B.
+
+Release bars
+------------
+
+On the same clean build of ``704c1c7``, ``make release`` ran the sign-off
+command's release bars on all eight configurations in 141 minutes and ended
+with exit 0::
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS cluster_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b_1g: 31 passed; not applicable: antenna, rebuilt, faults
+
+The figures lines equal those of the sign-off run: setup at SS +43.3 / +172.3
+/ +43.3 / +102.6 ps and hold +6.4 / +9.0 / +6.4 / +8.7 ps for cluster, tile,
+cluster_b and tile_b; +37.1 / +105.3 / +37.1 / +105.0 ps and +5.7 / +8.5 /
++5.7 / +7.3 ps for the grade's four. The record check, which the release bars
+run on each configuration against ``runs/signoff.csv``, passed on all eight.

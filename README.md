@@ -25,11 +25,12 @@ The routed tile of revision A, drawn by `make tile-picture-readme`
 
 **Release 1.1** is commit `704c1c7`: release 1.0's 900 MHz grade and the
 1.0 GHz grade of both revisions, with their flow, constraints and sign-off
-configurations. It is the release candidate: `make signoff` passed on it as
-below, and `make release`, the sign-off command's release bars on all eight
-configurations, has not run on it yet. The commits after it change documents
-and records, the comments of one constraint file, and add the measuring script
-`scripts/port_budgets.tcl`.
+configurations. `make signoff` passed on a clean checkout of it as below, and
+`make release`, the sign-off command's release bars, then passed on all eight
+configurations of the same build in 141 minutes (`runs/runs.csv`, row
+`release_1_1`; the lines are in `runs/grade_1g.rst`, section Release bars).
+The commits after it change documents and records, the comments of one
+constraint file, and add the measuring script `scripts/port_budgets.tcl`.
 
 `make signoff` from a clean checkout of commit `704c1c7` built both grades of
 both revisions from RTL to GDS, proved each engineering change equal to its
@@ -88,17 +89,15 @@ recorded figures in `runs/signoff.csv` still hold). Those of revision B at
 (`runs/runs.csv`, row `clean_signoff_4`). The grade's own checks and closure
 are in `runs/grade_1g.rst`, which names each run.
 
-Closed: all eight configurations at SIGNOFF PASS in one clean `make signoff`,
-every own check passing on both grades, each change proved equal to its patched
+Closed: all eight configurations at SIGNOFF PASS in one clean `make signoff`
+and under the release bars of `make release` on the same build, every own
+check passing on both grades, each change proved equal to its patched
 RTL in both grades by the equivalence checker, the drop-in check of the grade,
 and the hand-off of both revisions of both grades built (`build/handoff/a`,
 `b`, `a_1g`, `b_1g`). `signoff/pending` is empty.
 
 Open items:
 
-* `make release`, the release bars on all eight configurations, has not run
-  on release 1.1 yet; on this build it takes about two and a half hours, and
-  it is the next step.
 * DRC reads the windows that the sign-off command draws: 48 of 240 at the
   cluster and 337 of 1,681 at the tile, in every configuration. No other draw
   was run.
