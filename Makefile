@@ -17,12 +17,15 @@ endif
 # synthesized netlists, since the RTL is the same.
 GRADE ?=
 GRADE_TAG := $(if $(GRADE),_$(GRADE))
+# The grade's layouts carry spare cells, which its settings place (flow/common/spares.tcl)
+GRADE_SPARES := $(if $(GRADE),flow/common/spares.tcl)
 
 include tools/tools.mk
 include flow/cluster.mk
 -include flow/tile.mk
 include flow/checks.mk
 include flow/revision_b.mk
+include flow/revision_c.mk
 include flow/grade.mk
 
 .PHONY: all

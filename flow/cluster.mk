@@ -10,7 +10,7 @@ CLUSTER_SDC := constraints/cluster$(GRADE_TAG).func.sdc
 # A grade's layout settings, sourced over the base's
 CLUSTER_GRADE_SETTINGS := $(if $(GRADE),flow/cluster/settings$(GRADE_TAG).tcl)
 # The files that every stage before the tree sources, with its own script
-CLUSTER_FLOW := flow/cluster/settings.tcl $(CLUSTER_GRADE_SETTINGS) flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
+CLUSTER_FLOW := flow/cluster/settings.tcl $(CLUSTER_GRADE_SETTINGS) $(GRADE_SPARES) flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
 
 # Settings that every cluster step reads from the environment
 $(CLUSTER_DIR)/%: export LEVEL := cluster
@@ -63,7 +63,7 @@ $(CLUSTER_DIR)/6_place.odb: $(CLUSTER_DIR)/5_scan_stitch.odb flow/cluster/6_plac
 	$(call pnr_stage,flow/cluster/6_place.tcl,$(CLUSTER_DIR),6_place)
 
 # Clock tree, then setup and hold repair at SS and FF
-CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl $(CLUSTER_GRADE_SETTINGS) flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
+CLUSTER_CORNER_FLOW := flow/cluster/settings.tcl $(CLUSTER_GRADE_SETTINGS) $(GRADE_SPARES) flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(CLUSTER_DIR)/7_cts.odb: $(CLUSTER_DIR)/6_place.odb flow/cluster/7_cts.tcl flow/common/clock_taps.tcl $(CLUSTER_CORNER_FLOW)
 	$(call pnr_stage,flow/cluster/7_cts.tcl,$(CLUSTER_DIR),7_cts)

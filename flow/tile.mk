@@ -5,7 +5,7 @@ TILE_BASE_DIR := build/tile
 TILE_SDC := constraints/tile$(GRADE_TAG).func.sdc
 TILE_GRADE_SETTINGS := $(if $(GRADE),flow/tile/settings$(GRADE_TAG).tcl)
 # The files that every stage before the tree sources, with its own script
-TILE_FLOW := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) flow/tile/session.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
+TILE_FLOW := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(GRADE_SPARES) flow/tile/session.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
 
 # The top's own RTL; the clusters enter as hardened blocks through their views
 TILE_RTL := rtl/tile_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/reset_control.sv \
@@ -84,7 +84,7 @@ $(TILE_DIR)/6_place.odb: $(TILE_DIR)/5_scan_stitch.odb flow/tile/6_place.tcl $(T
 	$(call pnr_stage,flow/tile/6_place.tcl,$(TILE_DIR),6_place)
 
 # Clock trunk and tree, then setup and hold repair at SS and FF
-TILE_CORNER_FLOW := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
+TILE_CORNER_FLOW := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(GRADE_SPARES) flow/common/fill.tcl flow/common/corners.tcl flow/common/open.tcl
 
 $(TILE_DIR)/7_cts.odb: $(TILE_DIR)/6_place.odb flow/tile/7_cts.tcl flow/common/clock_taps.tcl $(TILE_CORNER_FLOW)
 	$(call pnr_stage,flow/tile/7_cts.tcl,$(TILE_DIR),7_cts)

@@ -13,6 +13,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Take the SRAMs off the clock net, so that the tree is built for the registers alone
 set sram_clock_pins [detach_macro_clocks $macro_master $macro_clock_pin]
 
+# Take the spare flops, where the level has them, off the clock until the tree is built
+if {[info exists spare_islands]} {
+  hold_spare_flops 0
+  set spare_flops [detach_spare_flops]
+}
+
 # Build the tree; CTS_ARGS may add the tree builder's own options
 set tool_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -26,6 +32,13 @@ report_clock_latency
 attach_macro_clocks $sram_clock_pins $macro_clock_lead $macro_clock_pace $macro_clock_step $macro_clock_buffer
 estimate_parasitics -placement
 level_after_tree
+
+# Give the spare flops leaves of their own on the clock root
+if {[info exists spare_islands]} {
+  attach_spare_flops $spare_flops [[[ord::get_db_block] findBTerm clk] getNet] \
+    [expr {[mean_register_latency] - $spare_clock_lead}] $macro_clock_pace $spare_clock_delay $spare_clock_reach $spare_clock_buffer
+  hold_spare_flops 1
+}
 
 # Time against the built tree: the port budgets now count from the mean register arrival
 set ::clock_tree_built 1

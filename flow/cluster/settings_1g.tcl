@@ -49,9 +49,10 @@ proc level_before_repair {} {
 # rounds. The third run delayed 75 leaves so, which met the base's arrival (mean 129.3 ps,
 # earliest 122.5 ps) and cut the SRAM hold buffers to 69, but took the insertion at SS to
 # 250.7 ps, over the cluster's 250: a leaf whose latest arrival at SS already stands above
-# sram_launch_ss_cap is left as it is.
+# sram_launch_ss_cap is left as it is. With the spare cells the same delays took two leaves
+# to 250.7 and 252.7 ps, and the cap came down from 228 to 218 ps.
 set sram_launch_floor 128.7
-set sram_launch_ss_cap 228
+set sram_launch_ss_cap 218
 set sram_launch_delay_cell BUFx4f_ASAP7_75t_SL
 proc level_after_tree {} {
   set registers {}
@@ -95,3 +96,30 @@ proc level_after_tree {} {
   puts [format "grade: launching registers' clock at FF, earliest %.1f ps, mean %.1f ps, after %d delays" \
     [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $delayed]
 }
+
+# Spare cells for metal-only changes: 20 islands, 1% of the cells, on a grid of 6 x 2 over
+# the processor block and two in each pin channel, so that every placed cell is within 25 um
+# of one. Centres in um; each island's cells take the free sites nearest to it. The channel
+# islands carry no flops, since flops there would stretch the clock tree over the channels.
+source flow/common/spares.tcl
+set spare_islands {}
+foreach x {16 48 80 112 144 176} {
+  foreach y {8 21} {
+    lappend spare_islands [list $x $y]
+  }
+}
+foreach x {24.84 73.44 122.04 170.64} {
+  foreach y {50 90} {
+    lappend spare_islands [list $x $y logic]
+  }
+}
+
+# The spare flops take the ungated root's clock once the tree is built, each island's pair
+# behind a buffer of its own, tapped within 40 um where it arrives with the register mean. With the tree
+# builder taking them as sinks, every register came 8 ps later in the tree and the insertion
+# reached 256.0 ps at SS after routing, over the cluster's 250 ps; the root's own leaves
+# that carry registers alone are few and lie 100 um and more from the islands.
+set spare_clock_buffer BUFx4f_ASAP7_75t_SL
+set spare_clock_lead 10
+set spare_clock_delay 28
+set spare_clock_reach 40

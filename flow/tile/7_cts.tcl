@@ -8,6 +8,11 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Free the spare flops, where the level has them, for the trunk and the tree builder
+if {[info exists spare_islands]} {
+    hold_spare_flops 0
+}
+
 # Estimate clock wires on the layer that carries the trunks
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -137,6 +142,9 @@ foreach nets [list $inner $outer [list [$top_net getName]]] {
         -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 }
 estimate_parasitics -placement
+if {[info exists spare_islands]} {
+    hold_spare_flops 1
+}
 
 # Latency inside the cluster, from its slow view at a 20 ps clock slew
 proc view_latency {} {

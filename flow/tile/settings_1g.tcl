@@ -30,3 +30,18 @@ proc level_repair_constraints {} {
   }
   puts "grade: revision B's margins on [expr {[llength $::eco_margins] / 2}] groups of the base's registers"
 }
+
+# Spare cells for metal-only changes: 16 islands of 14 cells. A grid of 5 x 2 over the band,
+# with its middle island of the upper row split into two beside the sequencer, the control
+# registers and the access engine, two in the column, one by the clock hub in the vertical
+# channel and two in the rows by the north clusters' ports. Every placed cell is then within
+# about 50 um of an island. Centres in um.
+source flow/common/spares.tcl
+set spare_islands {
+  {40 30} {125 30} {210 30} {295 30} {380 30}
+  {40 92} {125 92} {295 92} {380 92}
+  {232 80} {246 96}
+  {170 150} {240 150}
+  {204 232}
+  {165 288} {245 288}
+}
