@@ -12,7 +12,7 @@ define apply_patches
 	@mkdir -p $(1)
 	@cp -r rtl model tb $(1)/
 	@for patch in $(2); do \
-	  echo "revision b: $$patch into $(1)"; \
+	  echo "patch: $$patch into $(1)"; \
 	  patch -s -p1 -d $(1) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@touch $(1)/sources.ok
