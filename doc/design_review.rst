@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan added
 cases R1 to R4, the review of revision B's plan added cases E1 to E8, and the
-review of the 1.0 GHz grade's plan added cases G1 to G4. Each
+review of the 1.0 GHz grade's plan added cases G1 to G4, and the review of the
+spare cells and revision C added cases H1 to H6. Each
 row gives the failing case, its severity, the fix (or the reason for none) and
 the test or run that covers it. Bench runs are named as ``+test=NAME`` of the
 tile testbench; the ``stop_*`` tests are revision B's, run in the groups that
@@ -279,3 +280,60 @@ revision B's bench list gives them.
        their cells, and the SRAM-input hold buffers are counted against A's 32.
      - Sign-off hold at FF of ``cluster_1g``; ``make GRADE=1g sram-launch``
        (arrival, threshold voltage and hold buffers) in ``runs/grade_1g.rst``
+   * - H1
+     - Spare flops on the nearest clock leaf land behind clock gates: a flop
+       on the cycle counter's leaf loses a write made while stopped, and on
+       the response gate's leaf it loads only when an access finishes.
+     - Serious
+     - Spare flops are sinks of the ungated core clock root, never of a gated
+       or ``axi_clk`` net. At the top they are on the root before the tree is
+       built. In the cluster they join the root once the tree is built, each
+       island's pair behind a buffer of its own, because as tree sinks they
+       took the cluster's insertion over its limit (see H3).
+     - The spare inventory (root, leaf and arrival of every spare flop);
+       bench runs that set ``ADVANCE`` while stopped and right after
+       ``rst_n``
+   * - H2
+     - No existing net carries the resume step at the stop edge, and a
+       one-time update goes stale when ``LAST_STEP`` is written during the
+       stop.
+     - Serious
+     - While stopped with ``ADVANCE`` set, ``STEP`` takes revision B's resume
+       step at every edge from the one after the stop edge, built from the
+       sequencer's own compare and increment nets.
+     - Bench runs that single-step through a whole emulated cycle with its
+       wrap, resume at the earliest edge and write ``LAST_STEP`` during a
+       stop; the equivalence proof of ``tile_c_1g``
+   * - H3
+     - The cluster's insertion, not its skew, is the margin that spare flops
+       break: the grade stood at 247.2 ps of 250 ps.
+     - Serious
+     - Spare flops arrive with the register mean, well inside the insertion
+       and skew, and the tree is built without them. Taken as tree sinks they
+       made every register later and the insertion read 270.1 ps (with flops
+       in the pin channels) and 256.0 ps (without).
+     - The cluster's own clock check at every corner; the spare inventory's
+       arrivals (``runs/spares.rst``)
+   * - H4
+     - The change stage sweeps the base cell that revision C leaves without a
+       load (revision B's gate on version bit 0), and it also repairs and
+       refills.
+     - Minor
+     - Revision C's script runs no sweep, repair or fill step; the unloaded
+       gate stays in place.
+     - The frozen base-layers check of ``tile_c_1g``
+   * - H5
+     - Revision B's frozen exceptions name a repair buffer of the old base,
+       which a rebuilt base renames.
+     - Minor
+     - The list is renewed from the rebuilt base's change report
+       (``make GRADE=1g frozen-except``) and compared in ``make signoff``.
+     - The frozen placement check of ``tile_b_1g``; ``make GRADE=1g
+       frozen-except-check``
+   * - H6
+     - Band-only islands leave the top's cells by the clock hub and the north
+       clusters' ports 113 to 121 um from the nearest island.
+     - Minor
+     - Islands also stand by the clock hub in the vertical channel and in the
+       rows by the north clusters' ports.
+     - The spare inventory's distance report

@@ -214,11 +214,12 @@ define handoff_revision
 	@echo "handoff: $(1) has $$(ls $(1) | wc -l) files"
 endef
 
-# Both grades' hand-off: build/handoff/a and b at 900 MHz, a_1g and b_1g at 1.0 GHz
+# Both grades' hand-off: build/handoff/a and b at 900 MHz, a_1g, b_1g and c_1g at 1.0 GHz
 .PHONY: handoff handoff-grade
 handoff:
 	$(MAKE) GRADE= handoff-grade
 	$(MAKE) GRADE=1g handoff-grade
+	$(MAKE) GRADE=1g handoff-c
 
 handoff-grade: tile-b-cluster-views
 	$(MAKE) cluster-routed cluster-views tile-routed tile-views tile-b
@@ -235,3 +236,11 @@ loop-paths: $(CLUSTER_DIR)/final.odb $(CLUSTER_B_DIR)/final.odb
 	    || { tail -5 $$dir/logs/loop_paths.log; exit 1; }; \
 	  grep "^loop paths:" $$dir/logs/loop_paths.log; \
 	done
+
+# Revision B's frozen exceptions of the grade, from its rebuilt base's change report
+# (design review H5): make GRADE=1g frozen-except renews the list, frozen-except-check
+# compares it
+.PHONY: frozen-except frozen-except-check
+frozen-except frozen-except-check: $(TILE_B1_DIR)/final.odb
+	python3 scripts/frozen_except.py signoff/tile_b$(GRADE_TAG).toml --report $(TILE_B1_DIR)/reports/eco.txt \
+	  $(if $(filter frozen-except-check,$@),--check)

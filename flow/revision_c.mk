@@ -52,3 +52,42 @@ $(TILE_C_DIR)/synth.v: $(REV_C_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(CLU
 $(TILE_C_DIR)/eq.ok: $(TILE_C_DIR)/final.functional.v $(TILE_C_DIR)/synth.v
 	$(call eq_run,$(TILE_C_DIR),tile,$(addprefix $(REV_C_DIR)/,$(TILE_RTL)),$<,$(CLUSTER_B_DIR)/views/cluster_ss.lib,test_mode,$(TILE_EQ_JOB))
 	touch $@
+
+# Revision C's proof joins the changes' proofs
+eco-equivalence: $(if $(GRADE),$(TILE_C_DIR)/eq.ok)
+
+# The change's paths before and after, worst setup at SS and hold at FF: the breakpoint's
+# next state, read data bits 9 and 16, and ADVANCE, whose spare flop the change report names
+CHANGE_GROUPS = breakpoint {u_control_registers.breakpoint*/D} "read data 9" {u_core_access.read_data[9]$$_DFF_P_/D} \
+  "identity" {u_core_access.read_data[16]$$_DFF_P_/D} advance {$(1)/D}
+change_paths = LEVEL=tile OUT_DIR=$(1) SDC=$(TILE_SDC) CORNER_LIBS="$($(3)_LIBS) $(CLUSTER_B_DIR)/views/cluster_$(4).lib" \
+  MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" GRADE_SETTINGS=$(TILE_GRADE_SETTINGS) \
+  ODB=$(1)/final.odb SPEF=$(1)/final.spef CHECK=$(5) GROUPS='$(call CHANGE_GROUPS,$(2))' REPORT=$(1)/reports/change_paths_$(4).txt \
+  $(PNR) scripts/change_paths.tcl > $(1)/logs/change_paths_$(4).log 2>&1 || { tail -5 $(1)/logs/change_paths_$(4).log; exit 1; }; \
+  echo "change paths of $(1) at $(4):"; grep "^change paths" $(1)/reports/change_paths_$(4).txt
+
+.PHONY: change-paths
+change-paths: $(TILE_B_DIR)/final.odb $(TILE_C_DIR)/final.odb
+	@flop=$$(awk '$$1 == "gate" && $$2 == "advance" { print $$4 }' $(TILE_C_DIR)/reports/eco.txt); \
+	test -n "$$flop" || { echo "change paths: no ADVANCE flop in $(TILE_C_DIR)/reports/eco.txt"; exit 1; }; \
+	$(call change_paths,$(TILE_B_DIR),$$flop,SS,ss,max); \
+	$(call change_paths,$(TILE_C_DIR),$$flop,SS,ss,max); \
+	$(call change_paths,$(TILE_B_DIR),$$flop,FF,ff,min); \
+	$(call change_paths,$(TILE_C_DIR),$$flop,FF,ff,min)
+
+# Own checks of revision C: the base's targets on C's folders and sources
+REV_C_CHECK_RTL := $(REV_C_DIR)/rtl/tile_pkg.sv $(filter-out $(REV_C_DIR)/rtl/tile_pkg.sv,$(wildcard $(REV_C_DIR)/rtl/*.sv))
+
+.PHONY: c-own-checks
+c-own-checks: $(REV_C_DIR)/sources.ok $(TILE_C_DIR)/final.cells.v
+	$(MAKE) tile-vt-share tile-flat-timing tile-flat-clock CHECK_TILE_DIR=$(TILE_C_DIR) CHECK_CLUSTER_DIR=$(CLUSTER_B_DIR)
+	$(call expect_pass,DEF=$(TILE_C_DIR)/final.def MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_C_DIR)/logs/check_routed.log,tile floorplan)
+	$(MAKE) check-scan SCAN_NAME=tile_c$(GRADE_TAG) SCAN_TOP=tile SCAN_NETLISTS="$(TILE_C_DIR)/final.cells.v $(CLUSTER_B_DIR)/final.cells.v" SCAN_REPORT=
+	$(MAKE) check-reset CHECKS_DIR=build/checks_c CHECK_RTL="$(REV_C_CHECK_RTL)"
+	$(MAKE) change-paths
+
+# Hand-off of revision C: the changed tile with revision B's cluster
+.PHONY: handoff-c
+handoff-c: tile-b-cluster-views
+	$(MAKE) tile-c
+	$(call handoff_revision,$(HANDOFF_DIR)/c$(GRADE_TAG),$(CLUSTER_B_DIR),$(TILE_C_DIR))

@@ -123,3 +123,7 @@ set spare_clock_buffer BUFx4f_ASAP7_75t_SL
 set spare_clock_lead 10
 set spare_clock_delay 28
 set spare_clock_reach 40
+
+# Hold margin of the repair on global routes. With 10 ps the routed grade cluster read
+# +2.2 ps at FF and sign-off's extraction -1.2 ps on the scan input to the first chain flop.
+set route_hold_margin 15

@@ -275,8 +275,8 @@ proc attach_spare_flops {flops root target pace delay reach buffer_cell} {
     }
     insert_buffer -buffer_cell $buffer_cell -load_pins [lmap inst $members { expr {"[$inst getName]/CLK"} }] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${island}_clock -net_name ${island}_clock
-    puts [format "spares: %s flops on %s (%.1f ps, %.0f um) behind %s_clock" $island [$net getName] $time $distance $island]
+      -buffer_name clkbuf_${island} -net_name clknet_${island}
+    puts [format "spares: %s flops on %s (%.1f ps, %.0f um) behind clkbuf_%s" $island [$net getName] $time $distance $island]
   }
 
   # Delay an island that still comes early by more buffers at its flops
@@ -287,7 +287,7 @@ proc attach_spare_flops {flops root target pace delay reach buffer_cell} {
       set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]]
       if {$earliest >= $target - $delay / 2} break
       insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
-        -buffer_name ${island}_clock_delay_$added -net_name ${island}_clock_delay_$added
+        -buffer_name clkbuf_${island}_delay_$added -net_name clknet_${island}_delay_$added
     }
   }
   estimate_parasitics -placement

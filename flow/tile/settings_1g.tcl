@@ -21,6 +21,17 @@ if {![llength [info procs base_repair_constraints]]} {
 }
 proc level_repair_constraints {} {
   base_repair_constraints
+
+  # Hold the nets between the ports and their buffers. With the spare cells in, the repair
+  # behind the tree took out the buffer at step_sync, and the port drove a gate.
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "grade: $held port nets held from repair"
   foreach {pattern margin} $::eco_margins {
     set pins [get_pins $pattern/CLK]
     if {![llength $pins]} {
@@ -31,16 +42,18 @@ proc level_repair_constraints {} {
   puts "grade: revision B's margins on [expr {[llength $::eco_margins] / 2}] groups of the base's registers"
 }
 
-# Spare cells for metal-only changes: 16 islands of 14 cells. A grid of 5 x 2 over the band,
-# with its middle island of the upper row split into two beside the sequencer, the control
-# registers and the access engine, two in the column, one by the clock hub in the vertical
-# channel and two in the rows by the north clusters' ports. Every placed cell is then within
-# about 50 um of an island. Centres in um.
+# Spare cells for metal-only changes: 19 islands of 14 cells. A grid of 5 x 2 over the band,
+# with its middle island of the upper row given as five around the sequencer, the control
+# registers and the access engine, where the debug features' changes land, two in the
+# column, one by the clock hub in the vertical channel and two in the rows by the north
+# clusters' ports. Every placed cell is then within about 50 um of an island. Centres in um.
+# With two islands by the control registers, revision C's change took spares 60 um away and
+# missed setup by 545 ps on the long wires of the weak spare gates.
 source flow/common/spares.tcl
 set spare_islands {
   {40 30} {125 30} {210 30} {295 30} {380 30}
   {40 92} {125 92} {295 92} {380 92}
-  {232 80} {246 96}
+  {232 80} {246 96} {220 92} {252 70} {228 106}
   {170 150} {240 150}
   {204 232}
   {165 288} {245 288}

@@ -1,0 +1,107 @@
+# Tile change of the single-step advance, in metal alone
+
+source flow/tile/settings.tcl
+source flow/common/corners.tcl
+source flow/common/spare_change.tcl
+source $::env(FUNCTION_NETS)
+set spare_change_prefix eco3
+
+read_db $::env(ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Existing nets that the change reads
+set signals [dict create \
+  reset {function reset same} \
+  reset_n {function reset inverse} \
+  write_0 {function breakpoint_write_0 same} \
+  write_1 {function breakpoint_write_1 same} \
+  write_1_n {function breakpoint_write_1 inverse} \
+  data_9_n {q u_axi_slave.request_data[9]$_DFF_P_} \
+  stopped_n {q u_sequencer.stopped$_SDFFE_PP0P_} \
+  final_step {function final_step same} \
+  access_n {function breakpoint_access inverse} \
+  carry_6 {function carry_6 same} \
+  read_9 {pin u_core_access.read_data[9]$_DFF_P_ D} \
+  identity_16 {function identity_16 same} \
+  step_n_6 {q u_sequencer.issue_step[6]$_DFF_P_} \
+  increment_0 {q u_sequencer.issue_step[0]$_DFF_P_}]
+foreach bit {1 2 7} {
+  dict set signals increment_$bit [list function increment_$bit same]
+}
+foreach bit {3 4 5} {
+  dict set signals increment_n_$bit [list function increment_$bit inverse]
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+  dict set signals step_$bit [list pin "u_control_registers.breakpoint\[$bit\]\$_SDFFE_PP0P_" D]
+}
+
+# ADVANCE: a spare flop, reset to 0, loaded from byte 1 of a BREAKPOINT write
+set gates {
+  {advance flop {D advance_next} advance_n}
+  {advance_mux oai22 {A1 write_1 A2 advance_n B1 write_1_n B2 data_9_n} advance_load}
+  {advance_reset and2 {A advance_load B reset_n} advance_next}
+}
+
+# STEP takes the resume step while stopped with ADVANCE set, unless reset or a write of
+# byte 0 lands at the same edge. The write decode comes late, so it enters each bit's
+# select one gate ahead of the bit's and-or.
+lappend gates \
+  {free nor2 {A reset B write_0} free} \
+  {idle or2 {A stopped_n B advance_n} idle} \
+  {ready inv {A idle} ready} \
+  {ready_final nor2 {A idle B final_step} ready_final} \
+  {take and2 {A ready_final B free} take} \
+  {take_n nand2 {A ready_final B free} take_n} \
+  {update and2 {A ready B free} update} \
+  {update_n nand2 {A ready B free} update_n} \
+  {increment_6 xor2 {A step_n_6 B carry_6} increment_n_6}
+
+# Bits whose increment is at hand: an and-or of the resume step and the old next state
+foreach bit {0 1 2 7} {
+  lappend gates \
+    [list step_n_$bit aoi22 [list A1 take A2 increment_$bit B1 update_n B2 step_$bit] step_next_n_$bit] \
+    [list step_next_$bit inv_0 [list A step_next_n_$bit] step_next_$bit]
+}
+
+# Bits whose increment is at hand inverted: an or-and of the inverted terms
+foreach bit {3 4 5 6} {
+  lappend gates \
+    [list step_old_n_$bit inv_0 [list A step_$bit] step_old_n_$bit] \
+    [list step_next_$bit oai22 [list A1 take_n A2 increment_n_$bit B1 update B2 step_old_n_$bit] step_next_$bit]
+}
+
+# Read ADVANCE in bit 9 of BREAKPOINT
+lappend gates \
+  {read_hit nor2 {A access_n B advance_n} read_advance} \
+  {read_9 or2 {A read_9 B read_advance} read_next_9}
+
+# Base pins that move onto the change's signals: the breakpoint's next state, read data bit
+# 9, and version bit 0 back on the net that revision A reads (ID version 3)
+set loads {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend loads [list "u_control_registers.breakpoint\[$bit\]\$_SDFFE_PP0P_" D step_next_$bit]
+}
+lappend loads {u_core_access.read_data[9]$_DFF_P_ D read_next_9} {u_core_access.read_data[16]$_DFF_P_ D identity_16}
+
+# Spare kinds: the flops and the first inverter of an island serve; the second inverter is
+# the same kind under another name
+set gates [lmap gate $gates { lreplace $gate 1 1 [string map {inv_0 inv} [lindex $gate 1]] }]
+set touched [spare_change_apply $signals $gates $loads]
+
+# Route only the changed nets, and save the stage that the finish reads
+spare_change_route $touched
+set report [open $out_dir/reports/eco.txt w]
+puts $report "start $::env(ECO_START)"
+puts $report "nets routed again [llength $touched]"
+foreach item $::spare_change_used {
+  lassign $item gate spare
+  set inst [[ord::get_db_block] findInst $spare]
+  lassign [$inst getLocation] x y
+  puts $report [format "gate %s on %s %s at %.3f %.3f" $gate $spare [[$inst getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+close $report
+save_stage 9_detail_route
