@@ -152,6 +152,7 @@ proc spare_change_apply {signals gates loads} {
     puts "change: $name is [[dict get $nets $name] getName]"
   }
   set touched [dict create]
+  set readers [dict create]
   set pool [spare_pool]
   set used {}
 
@@ -173,6 +174,13 @@ proc spare_change_apply {signals gates loads} {
       lassign $load inst_name pin signal
       if {$signal eq $output} {
         lassign [[spare_instance $inst_name] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[dict exists $readers $output]} {
+      foreach reader [dict get $readers $output] {
+        lassign [$reader getLocation] x y
         lappend xs $x
         lappend ys $y
       }
@@ -204,6 +212,9 @@ proc spare_change_apply {signals gates loads} {
     }
     lappend used $best
     $best setDoNotTouch 0
+    foreach {pin signal} $pins {
+      dict lappend readers $signal $best
+    }
 
     # Its output: a new net, or the register's own output net for a flop
     if {$kind eq "flop"} {

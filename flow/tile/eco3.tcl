@@ -16,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set signals [dict create \
   reset {function reset same} \
   reset_n {function reset inverse} \
-  write_0 {function breakpoint_write_0 same} \
+  write_0_n {function breakpoint_write_0 inverse} \
   write_1 {function breakpoint_write_1 same} \
   write_1_n {function breakpoint_write_1 inverse} \
   data_9_n {q u_axi_slave.request_data[9]$_DFF_P_} \
@@ -47,31 +47,38 @@ set gates {
 
 # STEP takes the resume step while stopped with ADVANCE set, unless reset or a write of
 # byte 0 lands at the same edge. The write decode comes late, so it enters each bit's
-# select one gate ahead of the bit's and-or.
-lappend gates \
-  {free nor2 {A reset B write_0} free} \
-  {idle or2 {A stopped_n B advance_n} idle} \
-  {ready inv {A idle} ready} \
-  {ready_final nor2 {A idle B final_step} ready_final} \
-  {take and2 {A ready_final B free} take} \
-  {take_n nand2 {A ready_final B free} take_n} \
-  {update and2 {A ready B free} update} \
-  {update_n nand2 {A ready B free} update_n} \
-  {increment_6 xor2 {A step_n_6 B carry_6} increment_n_6}
+# select one gate ahead of the bit's and-or, and each select is built twice, for two
+# groups of four bits, to keep its load small. The bits come first, so that each select
+# takes the spare nearest to the gates that read it.
 
 # Bits whose increment is at hand: an and-or of the resume step and the old next state
-foreach bit {0 1 2 7} {
+foreach bit {0 1 2 7} group {a a b b} {
   lappend gates \
-    [list step_n_$bit aoi22 [list A1 take A2 increment_$bit B1 update_n B2 step_$bit] step_next_n_$bit] \
-    [list step_next_$bit inv_0 [list A step_next_n_$bit] step_next_$bit]
+    [list step_n_$bit aoi22 [list A1 take_$group A2 increment_$bit B1 update_n_$group B2 step_$bit] step_next_n_$bit] \
+    [list step_next_$bit inv [list A step_next_n_$bit] step_next_$bit]
 }
 
 # Bits whose increment is at hand inverted: an or-and of the inverted terms
-foreach bit {3 4 5 6} {
+foreach bit {3 4 5 6} group {a a b b} {
   lappend gates \
-    [list step_old_n_$bit inv_0 [list A step_$bit] step_old_n_$bit] \
-    [list step_next_$bit oai22 [list A1 take_n A2 increment_n_$bit B1 update B2 step_old_n_$bit] step_next_$bit]
+    [list step_old_n_$bit inv [list A step_$bit] step_old_n_$bit] \
+    [list step_next_$bit oai22 [list A1 take_n_$group A2 increment_n_$bit B1 update_$group B2 step_old_n_$bit] step_next_$bit]
 }
+
+# The selects, each beside the gates that read it
+foreach group {a b} {
+  lappend gates \
+    [list take_$group and2 {A ready_final B write_0_n} take_$group] \
+    [list take_n_$group nand2 {A ready_final B write_0_n} take_n_$group] \
+    [list update_$group and2 {A ready B write_0_n} update_$group] \
+    [list update_n_$group nand2 {A ready B write_0_n} update_n_$group]
+}
+lappend gates \
+  {ready_final nor2 {A idle_final B reset} ready_final} \
+  {ready nor2 {A idle B reset} ready} \
+  {idle_final or2 {A idle B final_step} idle_final} \
+  {idle or2 {A stopped_n B advance_n} idle} \
+  {increment_6 xor2 {A step_n_6 B carry_6} increment_n_6}
 
 # Read ADVANCE in bit 9 of BREAKPOINT
 lappend gates \
@@ -86,9 +93,6 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 lappend loads {u_core_access.read_data[9]$_DFF_P_ D read_next_9} {u_core_access.read_data[16]$_DFF_P_ D identity_16}
 
-# Spare kinds: the flops and the first inverter of an island serve; the second inverter is
-# the same kind under another name
-set gates [lmap gate $gates { lreplace $gate 1 1 [string map {inv_0 inv} [lindex $gate 1]] }]
 set touched [spare_change_apply $signals $gates $loads]
 
 # Route only the changed nets, and save the stage that the finish reads
