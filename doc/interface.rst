@@ -12,10 +12,13 @@ This document gives everything that is visible at the tile's ports and in its
 registers. It is written so that a testbench can be built from it alone. All
 times are in rising edges of ``clk`` unless stated otherwise.
 
-It covers two revisions. Revision A is the base tile. Revision B adds a
+It covers three revisions. Revision A is the base tile. Revision B adds a
 breakpoint that stops the tile in the middle of an emulated cycle, and a sticky
 flag that records the stop. It is described in `Revision B`_, and wherever the
-rest of this document differs in revision B, the text says so.
+rest of this document differs in revision B, the text says so. Revision C adds
+single stepping to revision B and is made only in the 1.0 GHz speed grade. It
+is described in `Revision C`_. What this document says of revision B holds for
+revision C as well, except where that section says otherwise.
 
 Ports
 -----
@@ -32,7 +35,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.111 ns.
+     - Core clock, 1.111 ns (1.000 ns in the 1.0 GHz grade).
    * - ``rst_n``
      - in
      - 1
@@ -492,7 +495,7 @@ Registers
      - RO
      - see fields
      - [7:0] ``PROCESSORS``; [15:8] clusters (4); [23:16] version (1 in
-       revision A, 2 in revision B); [31:24] 0
+       revision A, 2 in revision B, 3 in revision C); [31:24] 0
    * - ``0x04``
      - ``CONTROL``
      - RW
@@ -521,8 +524,9 @@ Registers
      - ``BREAKPOINT`` (revision B)
      - RW
      - 0
-     - [7:0] ``STEP``, written by byte 0; [8] ``ENABLE``, written by byte 1;
-       other bits read 0
+     - [7:0] ``STEP``, written by byte 0, and in revision C also updated
+       during a stop (see `Revision C`_); [8] ``ENABLE``, written by byte 1;
+       [9] ``ADVANCE`` (revision C), written by byte 1; other bits read 0
    * - ``0x18``
      - ``STOP`` (revision B)
      - RW1C, RO
@@ -535,9 +539,10 @@ Every other offset in the register range gives DECERR, and in revision A so do
 ``0x14`` and ``0x18``. Control registers are core-domain flops that only
 ``rst_n`` resets. A write to ``CONTROL``, ``LAST_STEP``, ``BREAKPOINT`` or
 ``STOP`` takes effect in the core within four core cycles of ``axi_awready``.
-Reads of ``STATUS``, ``CYCLES`` and ``STOP`` return a value sampled while the
-access is served. Every write to ``STOP`` returns OKAY, and only a 1 in bit 0
-with byte strobe 0 set has an effect.
+Reads of ``STATUS``, ``CYCLES`` and ``STOP``, and in revision C of
+``BREAKPOINT``, return a value sampled while the access is served. Every write
+to ``STOP`` returns OKAY, and only a 1 in bit 0 with byte strobe 0 set has an
+effect.
 
 SRAM windows
 ------------
@@ -670,7 +675,8 @@ priority.
 The breakpoint does not fire on resume, because the resumed step is ``s + 1``.
 It fires again when step ``STEP`` is issued again, normally in the next
 emulated cycle. To advance one step at a time, write ``STEP`` = ``s + 1`` (or
-0 after the last step) before each resume.
+0 after the last step) before each resume. In revision C, ``ADVANCE`` updates
+``STEP`` in this way without a write (see `Single stepping`_).
 
 In revision B the sequencer decides at every edge in this order:
 
@@ -718,11 +724,14 @@ issuing steps behind it. Stage names are those of `Timing`_.
      - Stop edge. ``s`` executes. Nothing is issued, the step register takes
        ``s``, and the valid bits of ``s + 1`` to ``s + 4`` are cleared.
        ``run`` is cleared, and ``STATUS.stopped`` and ``STOP.flag`` are set.
+       In revision C, ``BREAKPOINT.STEP`` is not updated at this edge.
      - ``s`` executes. The cancel register takes 1.
    * - ``k + 6``
      - Earliest resume: a ``step_sync`` sampled here issues ``s + 1``, which
        executes at ``k + 11``. ``run`` is 1 here only if a ``CONTROL`` write
-       set it at the stop edge.
+       set it at the stop edge. In revision C with ``ADVANCE`` set,
+       ``BREAKPOINT.STEP`` takes the resume step at this edge and at every
+       later edge of the stop, and a step resumed here is compared with it.
      - The execute of ``s + 1`` is suppressed, and the valid bits of
        ``s + 2`` to ``s + 4`` are cleared.
 
@@ -779,6 +788,108 @@ Where requests meet
      - The stop ends and the core side resets, see above.
    * - ``rst_axi_n`` alone during a stop
      - The tile stays stopped.
+
+Revision C
+----------
+
+Revision C lets you run a program one step at a time. With
+``BREAKPOINT.ADVANCE`` set, every resume from a stop executes exactly one step
+and stops again, and you write ``BREAKPOINT`` only once, not before each
+resume. Revision C is made only in the 1.0 GHz grade, as a metal-only change
+on that grade's revision B that uses spare cells. The 900 MHz grade carries no
+spare cells, so no metal-only change can be made on it, and it has no revision
+C.
+
+With ``ADVANCE`` at its reset value of 0, revision C behaves as revision B in
+every respect except ``ID``, which reads version 3. ``ADVANCE`` is bit 9 of
+``BREAKPOINT``, written by byte 1 together with ``ENABLE`` and cleared by
+``rst_n`` (see `Registers`_).
+
+Single stepping
+~~~~~~~~~~~~~~~
+
+To run a program one step at a time:
+
+1. While the tile is idle or stopped, write ``BREAKPOINT`` with ``ENABLE`` =
+   1, ``ADVANCE`` = 1 and ``STEP`` set to the first step that you want to stop
+   after, for example 0.
+2. Start the emulated cycle as usual. The tile stops after step ``STEP``.
+3. For every further step, write ``CONTROL`` with ``run`` = 1. The next
+   ``step_sync`` sampled with ``run`` = 1 resumes the tile, which executes one
+   step and stops again. ``STATUS.stopped`` shows the stop and ``STOP.STEP``
+   the step.
+4. After a stop at ``LAST_STEP``, the next resume starts a new emulated cycle
+   at step 0, which ``CYCLES`` counts, and the tile stops after step 0.
+5. To leave single stepping, clear ``ENABLE`` and ``ADVANCE`` while stopped
+   with a write of byte 1 alone, and then set ``run``. The tile runs on from
+   the next step.
+
+The update follows every stop, also one made by clearing ``run``. With
+``ENABLE`` = 1 and ``ADVANCE`` = 1, each resume after such a stop executes one
+step as well.
+
+The STEP update
+~~~~~~~~~~~~~~~
+
+The edges of a stop are those from the edge after the stop edge up to and
+including the resume edge. At each of them, while ``ADVANCE`` is 1, ``STEP``
+takes the step that a resume at that edge issues: ``s + 1`` for the stopped
+step ``s``, or 0 if ``s`` is at or above ``LAST_STEP``. The update reads
+``STATUS.stopped``, ``ADVANCE`` and ``LAST_STEP`` as they are before the edge,
+so a ``LAST_STEP`` write during a stop moves ``STEP`` from the edge after the
+one at which the write lands.
+
+At the resume edge ``STEP`` takes the step that the resume issues, and the
+compare of that step uses the new value. Even the earliest resume, a
+``step_sync`` sampled at the edge after the stop edge (``k + 6`` in
+`Timing of a stop`_), therefore stops again after one step. Once the tile has
+resumed, ``STEP`` holds until the next stop.
+
+The update does not depend on ``ENABLE``. With ``ENABLE`` = 0 and
+``ADVANCE`` = 1, ``STEP`` still follows every stop, but nothing fires, and a
+resume runs the cycle on as in revision B. If you clear ``ADVANCE`` alone while
+stopped, ``STEP`` keeps the resume step, so with ``ENABLE`` = 1 the next resume
+still stops after one step.
+
+Writes that meet the update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``BREAKPOINT`` byte 0 wins over the update at the edge at which it
+lands. From the next edge on, the update acts if the same write left
+``ADVANCE`` at 1. To set another ``STEP`` while stopped, clear ``ADVANCE`` in
+the same write.
+
+.. list-table:: Outcomes of writes during single stepping
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write of ``STEP`` = ``n`` lands during a stop, and ``ADVANCE`` is 1
+       after it
+     - ``STEP`` is ``n`` for one edge, after which the update gives it the
+       resume step again.
+   * - A write of ``STEP`` = ``n`` and ``ADVANCE`` = 0 lands during a stop
+     - ``STEP`` keeps ``n``. With ``ENABLE`` = 1, the next resume stops after
+       step ``n`` when it is issued, not after one step.
+   * - A write of byte 1 alone that sets ``ADVANCE`` lands during a stop
+     - ``STEP`` takes the resume step from the next edge.
+   * - A write of byte 1 alone that clears ``ADVANCE`` lands during a stop
+     - The update acts once more at that edge, because it reads ``ADVANCE``
+       before the edge. ``STEP`` then keeps that value.
+   * - A write of ``STEP`` = ``n`` lands at the resume edge
+     - The write wins and the stop ends at the same edge, so ``STEP`` keeps
+       ``n`` whatever ``ADVANCE`` is. The resumed step is compared with ``n``.
+       Unless ``n`` is that step, the tile runs on and, with ``ENABLE`` = 1,
+       stops after step ``n`` when it is issued. Write ``BREAKPOINT`` while
+       ``run`` is 0 or ``step_sync`` is withheld to avoid this.
+   * - A ``LAST_STEP`` write lands during a stop
+     - ``STEP`` follows it from the next edge.
+   * - ``rst_n`` alone during single stepping
+     - ``ADVANCE``, ``ENABLE`` and ``STEP`` return to 0 with the rest of the
+       core side, and the tile is idle.
+   * - ``rst_axi_n`` alone during single stepping
+     - The core side is not disturbed. A stopped tile stays stopped, and
+       ``STEP`` goes on following the stop.
 
 Cluster ports
 -------------

@@ -15,7 +15,8 @@ document. This document is the implementation plan: structure, sizes, clocks,
 floorplan and budgets. The design review table records the faults that were
 found in the plan and the test or run that covers each. Everything up to
 `ECO readiness`_ describes revision A, which revision B keeps except where
-`Revision B`_ says otherwise.
+`Revision B`_ says otherwise. Revision C, made only in the 1.0 GHz grade, is
+described in `Revision C`_.
 
 Structure
 ---------
@@ -689,3 +690,51 @@ up to the total.
      - 58.107
      - 250.021
      - 277.981
+
+Revision C
+----------
+
+Revision C adds single stepping for the debug software. A new bit of
+``BREAKPOINT``, ``ADVANCE``, makes the breakpoint follow each stop. While the
+tile is stopped with ``ADVANCE`` set, ``STEP`` takes the step that a resume
+would issue, so that every resume runs one step and stops again. The tile
+interface document specifies the function, and the outcomes of the writes
+that meet it, in its section Revision C. ``ID`` reads version 3.
+
+Revision C is made only in the 1.0 GHz grade. It is a metal-only change on the
+grade's routed revision B, made with spare cells. Every cell keeps its place,
+and only spare cells' connections and the changed nets' wires are new. The 900
+MHz grade carries no spare cells, so no metal-only change is possible on it,
+and that grade has no revision C.
+
+The change is a third patch, ``eco/eco3/rtl.patch``, which applies on top of
+revision B's two. ``make rev-c-sources`` applies all three, with the model's
+and the bench's patches beside them, to copies in ``build/rev_c``.
+
+.. list-table:: Register added in revision C
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Flops
+     - Purpose
+   * - ``advance``
+     - ``control_registers``
+     - 1
+     - ``BREAKPOINT.ADVANCE``, written by byte 1 and cleared by the core
+       reset.
+
+The gates that change are these:
+
+* In the sequencer, ``resume_step`` is the step that a resume issues, 0 when
+  ``issue_step >= last_step`` and ``issue_step + 1`` otherwise. It is formed
+  from the compare and the incrementer that the sequencer already has.
+* In the control registers, ``breakpoint`` loads ``resume_step`` at every edge
+  at which ``stopped & advance`` holds and no write of byte 0 lands. A write
+  wins over the update. The read multiplexer gains bit 9 of ``BREAKPOINT``,
+  and ``ID`` reads version 3.
+
+The bench's ``advance_*`` tests cover the function against the reference
+model. They run in the groups of revision C's bench list, beside revision B's
+tests, which pass unchanged but for ``stop_review``, where a write of all ones
+to ``BREAKPOINT`` now also sets ``ADVANCE``.
