@@ -27,6 +27,7 @@ include flow/checks.mk
 include flow/revision_b.mk
 include flow/revision_c.mk
 include flow/grade.mk
+include flow/spares.mk
 
 .PHONY: all
 all: cluster-placed
@@ -77,11 +78,15 @@ SIGNOFF_STEPS := \
   $(if $(GRADE),"$(MAKE) grade-checks","$(MAKE) checks") \
   "$(call signoff_run,tile$(GRADE_TAG))" \
   "$(MAKE) tile-b" \
+  $(if $(GRADE),"$(MAKE) tile-c frozen-except-check") \
   "$(MAKE) eco-equivalence loop-paths" \
   "$(MAKE) b-own-checks" \
+  $(if $(GRADE),"$(MAKE) c-own-checks spare-inventory spare-inventory-bad CHECK_B=1 CHECK_C=1") \
   "$(call signoff_run,cluster_b$(GRADE_TAG))" \
   "$(call signoff_run,tile_b$(GRADE_TAG))" \
-  "$(MAKE) handoff-grade"
+  $(if $(GRADE),"$(call signoff_run,tile_c$(GRADE_TAG))") \
+  "$(MAKE) handoff-grade" \
+  $(if $(GRADE),"$(MAKE) handoff-c")
 
 # Both grades, the released 900 MHz one first
 .PHONY: signoff signoff-grade
@@ -99,8 +104,8 @@ signoff-grade:
 	done; \
 	exit $$failed
 
-# The release bars on all eight configurations, after a whole sign-off has passed
-RELEASE_CONFIGS := cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g tile_b_1g
+# The release bars on all nine configurations, after a whole sign-off has passed
+RELEASE_CONFIGS := cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g tile_b_1g tile_c_1g
 
 .PHONY: release
 release:

@@ -63,6 +63,33 @@ it with its own views at 1.000 ns. The links, ``step_sync`` and AXI4-Lite keep
 their share of the shorter period (400, 500 and 900 ps), so neighbouring tiles
 must run the same grade.
 
+The grade's layouts carry spare cells for metal-only changes, and its chains
+are longer than the 900 MHz tile's by the spare flops, which are chain links
+with their data input tied low:
+
+.. list-table:: Scan chain lengths of the 1.0 GHz grade, revision A
+   :header-rows: 1
+
+   * - Segment
+     - 900 MHz grade
+     - 1.0 GHz grade
+   * - Each cluster chain
+     - 845
+     - 851
+   * - The top's segment of each chain
+     - 295 or 296
+     - 305
+   * - Whole chain ``scan_in[k]`` to ``scan_out[k]``
+     - 3,675 or 3,676
+     - 3,709
+
+Revision B adds its registers to these chains as at 900 MHz. Revision C, in
+the grade only, is a metal-only change on revision B: ``make handoff`` writes it
+to ``build/handoff/c_1g`` with revision B's cluster views. It adds no cell and
+no chain link (its one new register is a spare flop already in a chain), and
+its abstract, pin order and constraints equal revision B's. The 900 MHz grade
+has no spare cells, so no metal-only change can be made on it.
+
 Each Liberty view, the tile's and the cluster's, is written in a session with
 only its own corner loaded, and from constraints without the ports' driving
 cell, because the slow corner's clock to output would otherwise hide hold

@@ -48,8 +48,18 @@ $(TILE_C_DIR)/synth.v: export RESET := rst_n rst_axi_n
 $(TILE_C_DIR)/synth.v: $(REV_C_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
 	$(call synth_run,$(TILE_C_DIR))
 
-# The changed netlist proved equal to revision C's RTL
-$(TILE_C_DIR)/eq.ok: $(TILE_C_DIR)/final.functional.v $(TILE_C_DIR)/synth.v
+# The changed netlist proved equal to revision C's RTL. The spare flop that holds ADVANCE
+# keeps its spare name in the layout; the proof's copy gives it the register's name, so
+# that the checker pairs it with the RTL's register.
+$(TILE_C_DIR)/final.proof.v: $(TILE_C_DIR)/final.functional.v $(TILE_C_DIR)/reports/eco.txt
+	flop=$$(awk '$$1 == "gate" && $$2 == "advance" { print $$4 }' $(TILE_C_DIR)/reports/eco.txt); \
+	test -n "$$flop" || { echo "proof: no ADVANCE flop in $(TILE_C_DIR)/reports/eco.txt"; exit 1; }; \
+	sed 's/^\( *SDFHx1_ASAP7_75t_R \)'"$$flop"' (/\1\\u_control_registers.advance$$_SDFFE_PP0P_  (/' $< > $@; \
+	grep -q 'u_control_registers.advance' $@ || { echo "proof: $$flop not renamed"; exit 1; }
+
+$(TILE_C_DIR)/reports/eco.txt: $(TILE_C_DIR)/9_detail_route.odb ;
+
+$(TILE_C_DIR)/eq.ok: $(TILE_C_DIR)/final.proof.v $(TILE_C_DIR)/synth.v
 	$(call eq_run,$(TILE_C_DIR),tile,$(addprefix $(REV_C_DIR)/,$(TILE_RTL)),$<,$(CLUSTER_B_DIR)/views/cluster_ss.lib,test_mode,$(TILE_EQ_JOB))
 	touch $@
 
