@@ -69,7 +69,7 @@ eco-equivalence: $(if $(GRADE),$(TILE_C_DIR)/eq.ok)
 # The change's paths before and after, worst setup at SS and hold at FF: the breakpoint's
 # next state, read data bits 9 and 16, and ADVANCE, whose spare flop the change report names
 CHANGE_GROUPS = breakpoint {u_control_registers.breakpoint*/D} "read data 9" {u_core_access.read_data[9]$$_DFF_P_/D} \
-  "identity" {u_core_access.read_data[16]$$_DFF_P_/D} advance {$(1)/D}
+  "identity" {u_core_access.read_data[16]$$_DFF_P_/D} advance {'"$(1)"'/D}
 change_paths = LEVEL=tile OUT_DIR=$(1) SDC=$(TILE_SDC) CORNER_LIBS="$($(3)_LIBS) $(CLUSTER_B_DIR)/views/cluster_$(4).lib" \
   MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" GRADE_SETTINGS=$(TILE_GRADE_SETTINGS) \
   ODB=$(1)/final.odb SPEF=$(1)/final.spef CHECK=$(5) GROUPS='$(call CHANGE_GROUPS,$(2))' REPORT=$(1)/reports/change_paths_$(4).txt \

@@ -13,18 +13,18 @@ cluster,synth_cells,20017
 cluster,timed_endpoints,19486
 cluster,wire_length_um,376657
 cluster_1g,bench_lut_evals_per_cycle,64
-cluster_1g,cell_area_um2,3672.69
+cluster_1g,cell_area_um2,3727.45
 cluster_1g,core_area_um2,21504.9
 cluster_1g,die_area_um2,22167.4
 cluster_1g,excepted_endpoints,0
 cluster_1g,exceptions,1
-cluster_1g,hold_slack_ns,0.005713
+cluster_1g,hold_slack_ns,0.004278
 cluster_1g,period_ns,1
-cluster_1g,power_mw,60.4471
-cluster_1g,setup_slack_ns,0.037107
+cluster_1g,power_mw,60.5626
+cluster_1g,setup_slack_ns,0.037241
 cluster_1g,synth_cells,20017
-cluster_1g,timed_endpoints,19486
-cluster_1g,wire_length_um,374848
+cluster_1g,timed_endpoints,19558
+cluster_1g,wire_length_um,379443
 cluster_b,bench_lut_evals_per_cycle,64
 cluster_b,cell_area_um2,3568.28
 cluster_b,core_area_um2,21504.9

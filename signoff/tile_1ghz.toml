@@ -21,6 +21,6 @@ modes = ["func"]
 output_ns = [0.0, 0.1]
 
 [power]
-# Each cluster counts with its own power on its workload at TT: 60.4 mW in the grade's
-# cluster sign-off (54.3 mW at 900 MHz).
-macro_mw.cluster = 60.4
+# Each cluster counts with its own power on its workload at TT: 60.6 mW in the grade's
+# cluster sign-off with the spare cells (54.3 mW at 900 MHz).
+macro_mw.cluster = 60.6

@@ -18,14 +18,15 @@ lib = { slow = "build/cluster_b_1g/views/cluster_ss.lib", typical = "build/clust
 [frozen]
 start = "build/tile_1g/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-# The 32 base cells that change 1 removes: the old next-state logic of the sequencer's
+# The 34 base cells that change 1 removes: the old next-state logic of the sequencer's
 # issue registers, which the change replaces whole and which then drives nothing. The change
 # finds them by query (build/tile_b1_1g/reports/eco.txt lists them as removed).
 except = [
-  "_11711_", "_11713_", "_14958_", "_14961_", "_14964_", "_14967_", "_14970_", "_14973_",
-  "_14976_", "_14977_", "_11712_", "_14960_", "_14963_", "_14966_", "_14969_", "_14972_",
-  "_14975_", "_11710_", "_14974_", "_11708_", "_14971_", "_11701_", "_11707_", "_14968_",
-  "_11706_", "_14965_", "_11704_", "_11705_", "_14962_", "_11702_", "_11703_", "_14959_",
+  "_11711_", "_14958_", "_14961_", "_14964_", "_14967_", "_14970_", "_14973_", "_14976_",
+  "_14977_", "hold13900", "_11713_", "_14960_", "_14963_", "_14966_", "_14969_", "_14972_",
+  "_14975_", "load_slew13599", "_11712_", "_14974_", "_11710_", "_14971_", "_11708_", "_14968_",
+  "_11701_", "_11707_", "_14965_", "_11706_", "_14962_", "_11704_", "_11705_", "_14959_",
+  "_11702_", "_11703_",
 ]
 reason = "revision B is two engineering changes on the grade's routed tile; the listed cells are the sequencer's replaced next-state logic, swept by change 1"
 

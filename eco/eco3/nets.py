@@ -73,3 +73,6 @@ TARGETS["carry_6"] = lambda env: env.equals(env.bits(ISSUE_STEP, 6), 63)
 # Version bit 0 as revision A reads it, which revision B clears on an ID read
 TARGETS["identity_16"] = lambda env: env.pin(READ_DATA.format(16), "D") | identity_read(env)
 TARGETS["resume_step_0"] = lambda env: ~final_step(env) & ~env.register(ISSUE_STEP.format(0))
+# The complement of the breakpoint's next state as revision B forms it
+for _bit in range(8):
+    TARGETS[f"step_next_{_bit}"] = lambda env, bit=_bit: env.pin(f"u_control_registers.breakpoint[{bit}]$_SDFFE_PP0P_", "D")

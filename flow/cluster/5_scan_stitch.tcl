@@ -9,9 +9,6 @@ read_constraints
 
 # Stitch by location
 stitch_scan_chains $scan_chains scan_in scan_out $out_dir/reports/scan_chains.txt
-if {[info exists spare_islands]} {
-  hold_spare_flops 1
-}
 check_constrained
 save_stage 5_scan_stitch
 write_verilog -remove_cells $tap_master $out_dir/5_scan_stitch.v

@@ -10,6 +10,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Put a buffer on every port, which sign-off requires wherever a port meets logic
 buffer_ports -inputs -outputs
 
+# Hold the spare flops from repair, where the level has them, once a chain's end has its port buffer
+if {[info exists spare_islands]} {
+  hold_spare_flops 1
+}
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design

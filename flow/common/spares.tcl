@@ -111,10 +111,10 @@ proc spare_place {inst x y rows boxes} {
 }
 
 # Create, tie and fix the islands at the given centres, {x y} in um, or {x y logic} for an
-# island without flops. Spare flops take the clock at
-# the port, ahead of the tree, and the scan enable; stitching makes them chain links, and
-# holds them from repair after that. Every other spare is held from repair and from the
-# sweep of cells that drive nothing.
+# island without flops. Spare flops take the clock at the port and the scan enable, and
+# stitching makes them chain links; they are held from repair once the ports have their
+# buffers. Every other spare is held from repair and from the sweep of cells that drive
+# nothing.
 proc place_spare_islands {centres} {
   set block [ord::get_db_block]
   set clock [[$block findBTerm clk] getNet]

@@ -59,9 +59,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # String the top's scan flops by location, from each cluster exit to its port
 set report $build/reports/scan_chains.txt
 stitch_scan_chains $scan_chains scan_in scan_out $report $heads
-if {[info exists spare_islands]} {
-    hold_spare_flops 1
-}
 foreach exit $heads {
     set loads [lmap iterm [[$exit getNet] getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
     puts "scan: [$last_cluster getName]/[[$exit getMTerm] getName] feeds $loads"

@@ -8,6 +8,11 @@ load_stage 5_scan_stitch
 # Put a buffer on every port that switches, which sign-off requires wherever a port meets logic
 buffer_ports -inputs -outputs
 
+# Hold the spare flops from repair, where the level has them, once a chain's end has its port buffer
+if {[info exists spare_islands]} {
+    hold_spare_flops 1
+}
+
 # Repair slew, capacitance and fanout, then legalize. The case analysis that holds
 # scan_en low makes its tree a constant, whose slew the repair does not see while
 # sign-off's timer does, so the repair runs with scan_en free, as behind the tree.

@@ -26,7 +26,7 @@ set signals [dict create \
   carry_6 {function carry_6 same} \
   read_9 {pin u_core_access.read_data[9]$_DFF_P_ D} \
   identity_16 {function identity_16 same} \
-  step_n_6 {q u_sequencer.issue_step[6]$_DFF_P_} \
+  issue_n_6 {q u_sequencer.issue_step[6]$_DFF_P_} \
   increment_0 {q u_sequencer.issue_step[0]$_DFF_P_}]
 foreach bit {1 2 7} {
   dict set signals increment_$bit [list function increment_$bit same]
@@ -35,7 +35,7 @@ foreach bit {3 4 5} {
   dict set signals increment_n_$bit [list function increment_$bit inverse]
 }
 for {set bit 0} {$bit < 8} {incr bit} {
-  dict set signals step_$bit [list pin "u_control_registers.breakpoint\[$bit\]\$_SDFFE_PP0P_" D]
+  dict set signals step_n_$bit [list function step_next_$bit inverse]
 }
 
 # ADVANCE: a spare flop, reset to 0, loaded from byte 1 of a BREAKPOINT write
@@ -46,39 +46,46 @@ set gates {
 }
 
 # STEP takes the resume step while stopped with ADVANCE set, unless reset or a write of
-# byte 0 lands at the same edge. The write decode comes late, so it enters each bit's
-# select one gate ahead of the bit's and-or, and each select is built twice, for two
-# groups of four bits, to keep its load small. The bits come first, so that each select
-# takes the spare nearest to the gates that read it.
-
-# Bits whose increment is at hand: an and-or of the resume step and the old next state
-foreach bit {0 1 2 7} group {a a b b} {
-  lappend gates \
-    [list step_n_$bit aoi22 [list A1 take_$group A2 increment_$bit B1 update_n_$group B2 step_$bit] step_next_n_$bit] \
-    [list step_next_$bit inv [list A step_next_n_$bit] step_next_$bit]
-}
+# byte 0 lands at the same edge. The old next state and the write decode come late, so
+# each bit's and-or takes the old next state's inverted net as it stands and the decode
+# one gate ahead, and each select is built twice, for two groups of four bits, to keep its
+# load small. The bits come first, so that the selects take the spares nearest to them.
 
 # Bits whose increment is at hand inverted: an or-and of the inverted terms
 foreach bit {3 4 5 6} group {a a b b} {
-  lappend gates \
-    [list step_old_n_$bit inv [list A step_$bit] step_old_n_$bit] \
-    [list step_next_$bit oai22 [list A1 take_n_$group A2 increment_n_$bit B1 update_$group B2 step_old_n_$bit] step_next_$bit]
+  lappend gates [list step_next_$bit oai22 \
+    [list A1 take_n_$group A2 increment_n_$bit B1 update_$group B2 step_n_$bit] step_next_$bit]
+}
+
+# Bits whose increment is at hand: an and-or of the inverted resume step and the old next
+# state's inverted net
+foreach bit {0 1 2 7} group {a a b b} {
+  lappend gates [list step_next_$bit aoi22 \
+    [list A1 update_$group A2 resume_n_$bit B1 update_n_$group B2 step_n_$bit] step_next_$bit]
 }
 
 # The selects, each beside the gates that read it
 foreach group {a b} {
   lappend gates \
-    [list take_$group and2 {A ready_final B write_0_n} take_$group] \
-    [list take_n_$group nand2 {A ready_final B write_0_n} take_n_$group] \
-    [list update_$group and2 {A ready B write_0_n} update_$group] \
-    [list update_n_$group nand2 {A ready B write_0_n} update_n_$group]
+    [list update_$group and2 {A ready B write_decode} update_$group] \
+    [list update_n_$group nand2 {A ready B write_decode} update_n_$group] \
+    [list take_n_$group nand2 {A ready_final B write_decode} take_n_$group]
 }
+
+# The decode's own gate is weak, so the six selects take it through the strong buffer
+lappend gates {write_decode buf {A write_0_n} write_decode}
 lappend gates \
   {ready_final nor2 {A idle_final B reset} ready_final} \
   {ready nor2 {A idle B reset} ready} \
   {idle_final or2 {A idle B final_step} idle_final} \
   {idle or2 {A stopped_n B advance_n} idle} \
-  {increment_6 xor2 {A step_n_6 B carry_6} increment_n_6}
+  {increment_6 xor2 {A issue_n_6 B carry_6} increment_n_6}
+
+# The inverted resume step of the and-or bits, early and placed last
+foreach bit {0 1 2 7} {
+  lappend gates [list resume_n_$bit nand2 [list A not_final B increment_$bit] resume_n_$bit]
+}
+lappend gates {not_final inv {A final_step} not_final}
 
 # Read ADVANCE in bit 9 of BREAKPOINT
 lappend gates \
