@@ -101,3 +101,10 @@ c-own-checks: $(REV_C_DIR)/sources.ok $(TILE_C_DIR)/final.cells.v
 handoff-c: tile-b-cluster-views
 	$(MAKE) tile-c
 	$(call handoff_revision,$(HANDOFF_DIR)/c$(GRADE_TAG),$(CLUSTER_B_DIR),$(TILE_C_DIR))
+
+# Revision C's tile with its spare cells, red, and the spares the change uses, green, for the
+# README (doc/images/tile_c_1g_spares.png)
+.PHONY: spare-picture-doc
+spare-picture-doc: $(TILE_C_DIR)/final.def $(TILE_B_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(TILE_C_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef \
+	  --start $(TILE_B_DIR)/final.def --output doc/images/tile_c_1g_spares.png

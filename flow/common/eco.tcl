@@ -203,6 +203,11 @@ set eco_hold_margin 20
 # The new cells are sized for setup too, with this margin for the gap to extraction; the
 # start's cells are held, so only the change's own cells take part
 set eco_setup_margin 10
+# Longest unbuffered wire of the change's nets (um), 0 for no limit, unless the level's
+# settings give one
+if {![info exists eco_max_wire_length]} {
+  set eco_max_wire_length 0
+}
 set eco_port_buffers {}
 
 proc eco_apply {cells_file prefix bindings registers} {
@@ -674,7 +679,7 @@ proc eco_run {start cells prefix bindings registers anchor} {
   set touched_names [lmap net $touched { $net getName }]
   detailed_placement
   estimate_parasitics -placement
-  repair_design
+  repair_design -max_wire_length $::eco_max_wire_length
   repair_timing -setup -setup_margin $::eco_setup_margin
   repair_timing -hold -hold_margin $::eco_hold_margin -setup_margin $::eco_setup_margin
   detailed_placement

@@ -156,20 +156,12 @@ proc spare_change_apply {signals gates loads} {
   set pool [spare_pool]
   set used {}
 
-  # Take a spare of each gate's kind, the nearest to the cells it will join
+  # Take a spare of each gate's kind, the nearest to the base pins it will drive, or else to
+  # the cells it will join
   foreach gate $gates {
     lassign $gate name kind pins output
     set xs {}
     set ys {}
-    foreach {pin signal} $pins {
-      if {[dict exists $nets $signal]} {
-        set centre [spare_net_centre [dict get $nets $signal]]
-        if {$centre ne ""} {
-          lappend xs [lindex $centre 0]
-          lappend ys [lindex $centre 1]
-        }
-      }
-    }
     foreach load $loads {
       lassign $load inst_name pin signal
       if {$signal eq $output} {
@@ -178,11 +170,22 @@ proc spare_change_apply {signals gates loads} {
         lappend ys $y
       }
     }
-    if {[dict exists $readers $output]} {
-      foreach reader [dict get $readers $output] {
-        lassign [$reader getLocation] x y
-        lappend xs $x
-        lappend ys $y
+    if {![llength $xs]} {
+      foreach {pin signal} $pins {
+        if {[dict exists $nets $signal]} {
+          set centre [spare_net_centre [dict get $nets $signal]]
+          if {$centre ne ""} {
+            lappend xs [lindex $centre 0]
+            lappend ys [lindex $centre 1]
+          }
+        }
+      }
+      if {[dict exists $readers $output]} {
+        foreach reader [dict get $readers $output] {
+          lassign [$reader getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
       }
     }
     if {![llength $xs]} {

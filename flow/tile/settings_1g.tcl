@@ -19,6 +19,7 @@ set eco_margins {
 if {![llength [info procs base_repair_constraints]]} {
   rename level_repair_constraints base_repair_constraints
 }
+set axi_input_hold_margin 15
 proc level_repair_constraints {} {
   base_repair_constraints
 
@@ -32,6 +33,12 @@ proc level_repair_constraints {} {
     incr held
   }
   puts "grade: $held port nets held from repair"
+
+  # Give the AXI inputs hold margin against their own clock's mean. In shift mode they are
+  # timed on clk against the mean of every register, and with the spare cells in the layout
+  # sign-off read -3.8 ps of hold at FF there on axi_awaddr[13].
+  set_input_delay {*}[at_mean_arrival axi_clk] -min -$::axi_input_hold_margin \
+    [get_ports {axi_awvalid axi_awaddr[*] axi_wvalid axi_wdata[*] axi_wstrb[*] axi_bready axi_arvalid axi_araddr[*] axi_rready}]
   foreach {pattern margin} $::eco_margins {
     set pins [get_pins $pattern/CLK]
     if {![llength $pins]} {
@@ -43,18 +50,26 @@ proc level_repair_constraints {} {
 }
 
 # Spare cells for metal-only changes: 19 islands of 14 cells. A grid of 5 x 2 over the band,
-# with its middle island of the upper row given as five around the sequencer, the control
-# registers and the access engine, where the debug features' changes land, two in the
-# column, one by the clock hub in the vertical channel and two in the rows by the north
-# clusters' ports. Every placed cell is then within about 50 um of an island. Centres in um.
+# with its middle island of the upper row given as five packed around the sequencer's and
+# the control registers' flops, where the debug features' changes land, two in the column,
+# one by the clock hub in the vertical channel and two in the rows by the north clusters'
+# ports. Every placed cell is then within about 50 um of an island. Centres in um.
 # With two islands by the control registers, revision C's change took spares 60 um away and
-# missed setup by 545 ps on the long wires of the weak spare gates.
+# missed setup by 545 ps on the long wires of the weak spare gates; with five 10 to 25 um
+# apart, its write decode still crossed 20 um or more between gates.
 source flow/common/spares.tcl
 set spare_islands {
   {40 30} {125 30} {210 30} {295 30} {380 30}
   {40 92} {125 92} {295 92} {380 92}
-  {232 80} {246 96} {220 92} {252 70} {228 106}
+  {232 80} {224 78} {240 80} {232 71} {236 89}
   {170 150} {240 150}
   {204 232}
   {165 288} {245 288}
 }
+
+
+# Revision B's change buffers its wires every 100 um at most. Its repair, on placement
+# estimates, left the cancel to the north clusters on one buffer over some 200 um, which
+# sign-off's extraction read at 304.6 ps of slew at u_cluster_2/spare_in[0] (limit 302.4 ps),
+# and at 316.0 ps with 10% of each slew limit kept in hand.
+set eco_max_wire_length 100
