@@ -636,6 +636,76 @@ given as added setup uncertainty on their registers' clocks during the repairs
 behind the tree. The change's own cells are synthesized at 1.0 ns
 (``constraints/eco_patch_1g.sdc``) and sized for setup in the change stage.
 
+Spare cells
+~~~~~~~~~~~
+
+The grade is the layout of the next stepping, so its base carries spare cells
+for changes made in metal alone. An island holds 14 RVT cells: two SDFHx1
+scan flops, two INVx2, a BUFx6f, NAND2x1, AND2x2, AOI22x1, NOR2x1, OR2x2,
+XOR2x1, OAI22x1, a TIEHIx1 and a TIELOx1. The flops' data inputs and the
+inputs of the inverters, buffer, NAND, AND and AOI are tied to the island's
+tie-low cell, those of the NOR, OR, XOR and OAI to its tie-high cell, and
+every output but the flops' is open. The islands are created and fixed before
+global placement, each cell on the free site nearest its island's centre, and
+are held from every repair, sweep and resizing.
+
+.. list-table:: Spare islands of the grade
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+   * - Cluster
+     - 12 over the processor block, on a grid of 6 x 2; 8 in the pin channels,
+       two in each, without flops
+     - 264, 0.9% of the cluster's cells
+   * - Top
+     - 9 on a grid of 5 x 2 over the band; 5 packed around the sequencer's and
+       the control registers' flops; 2 in the column; 1 by the clock hub in the
+       vertical channel; 2 in the rows by the north clusters' ports
+     - 266, 1.4% of the top's cells
+
+Every placed cell of the cluster lies within 25 um of an island and every one
+of the top within 55 um. The spare flops are scan chain links like any scan
+flop, so the grade's chains are longer than the 900 MHz tile's (the
+integration notes give their lengths). They are clocked by the ungated core
+clock root, never behind a clock gate, so that a change can make a register
+with its own enable or reset of one. At the top they are sinks of the root
+when the tree is built. In the cluster, where the tree's insertion is the
+margin that binds, the tree is built without them: taken as sinks they made
+every register later and the insertion read 256 ps against 250. Each island's
+pair then takes a clock buffer of its own on a tree net of the root within
+40 um, chosen and delayed so that the pair arrives with the register mean (199
+to 210 ps at SS on the placement estimate, against a latest register of 241
+ps after routing). The spare inventory (``make GRADE=1g spare-inventory``)
+reports all of this on the routed layouts.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change in metal alone connects spare cells' pins to existing nets and to
+each other. No cell is added, removed, moved or resized, fill and taps
+included, and no sweep, repair or fill step runs, so a base cell that the
+rewiring leaves without a load stays in place. ``flow/common/spare_change.tcl``
+takes a change as a list of gates of the spare kinds, with the existing nets
+that they read and the base pins that move onto their outputs. Each gate takes
+the free spare of its kind nearest to the pins it drives, or else to the cells
+it joins; only the nets whose pins change are routed again.
+
+The nets that a change reads often lie inside synthesized logic, whose names
+follow the build. ``scripts/net_functions.py`` simulates the routed netlist on
+random register states, bit-parallel, and finds the nets equal to given
+functions of the registers, or to their complement: for revision C the
+sequencer's compare and increment, the register decodes and revision B's
+next state of the breakpoint. The equivalence checker then proves the changed
+netlist against the patched RTL, with the unused spares left out of its copy.
+
+Revision C reads revision B's write decode one gate earlier than revision B
+does, from the register decode and the request's write and strobe, because
+its own gates are weak and stand some distance from the registers. Its worst
+path, from the AXI request through the decode into ``breakpoint``, has the
+smallest setup slack of the grade's top.
+
 Drop, threshold voltage and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

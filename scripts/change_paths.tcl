@@ -6,6 +6,7 @@
 # whose pattern matches no pin fails the run.
 
 source [file join [file dirname [info script]] read_routed.tcl]
+source [file join [file dirname [info script]] worst_path.tcl]
 
 set report [open $::env(REPORT) w]
 foreach {name pattern} $::env(GROUPS) {
@@ -14,14 +15,7 @@ foreach {name pattern} $::env(GROUPS) {
         puts "change paths: FAIL no pin matches $pattern"
         exit 1
     }
-    set paths [find_timing_paths -path_delay $::env(CHECK) -to $pins -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-        set line "change paths: $name none timed"
-    } else {
-        set path [lindex $paths 0]
-        set line [format "change paths: %s %.1f %s %s" $name [sta::time_sta_ui [$path slack]] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    }
+    set line [worst_path_line "change paths" $name $pins $::env(CHECK)]
     puts $line
     puts $report $line
 }

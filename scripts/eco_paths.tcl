@@ -7,6 +7,7 @@
 # ends are not found fails the run.
 
 source [file join [file dirname [info script]] read_routed.tcl]
+source [file join [file dirname [info script]] worst_path.tcl]
 
 proc ends {pattern pin} {
     set pins [get_pins -quiet $pattern/$pin]
@@ -29,14 +30,7 @@ set groups [list \
 
 set report [open $::env(REPORT) w]
 foreach {name pins} $groups {
-    set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} {
-        set line "eco paths: $name none timed"
-    } else {
-        set path [lindex $paths 0]
-        set line [format "eco paths: %s %.1f %s %s" $name [sta::time_sta_ui [$path slack]] \
-            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    }
+    set line [worst_path_line "eco paths" $name $pins max]
     puts $line
     puts $report $line
 }

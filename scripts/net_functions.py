@@ -25,6 +25,19 @@ import sys
 VECTORS = 4096
 
 
+def group_body(text, start):
+    """The text of a Liberty group from just after its opening brace to its close."""
+    depth = 1
+    index = start
+    while depth and index < len(text):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+        index += 1
+    return text[start:index]
+
+
 def read_liberty(paths):
     """Cell -> {"inputs": [...], "outputs": {pin: function or None}, "sequential": bool}."""
     cells = {}
@@ -34,29 +47,11 @@ def read_liberty(paths):
             text = handle.read()
         for match in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
             name = match.group(1)
-            start = match.end()
-            depth = 1
-            index = start
-            while depth and index < len(text):
-                if text[index] == "{":
-                    depth += 1
-                elif text[index] == "}":
-                    depth -= 1
-                index += 1
-            body = text[start:index]
+            body = group_body(text, match.end())
             cell = {"inputs": [], "outputs": {},
                     "sequential": bool(re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b", body))}
             for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
-                pin_start = pin.end()
-                depth = 1
-                pin_index = pin_start
-                while depth and pin_index < len(body):
-                    if body[pin_index] == "{":
-                        depth += 1
-                    elif body[pin_index] == "}":
-                        depth -= 1
-                    pin_index += 1
-                pin_body = body[pin_start:pin_index]
+                pin_body = group_body(body, pin.end())
                 direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
                 if not direction:
                     continue

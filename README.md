@@ -8,13 +8,17 @@ to the neighbouring tiles, the step sequencer and an AXI4-Lite port for
 registers and program load. The tile performs 64 LUT4 evaluations per cycle,
 and an emulated design cycle takes up to 256 cycles.
 
-Two revisions ship. Revision A is the base tile. Revision B adds a breakpoint
-that stops the tile after any step of an emulated cycle and resumes it with no
-step lost or repeated, and a sticky stop flag with the stopped step number.
-Revision B is made by two engineering changes on A's routed layouts, so both
-share the outline, pins, macros and power grid. The 1.0 GHz grade of both
-revisions is a drop-in for the 900 MHz one: the same outline, pins, macros,
-grid and chain order, closed again by layout from the same netlists.
+Revision A is the base tile. Revision B adds a breakpoint that stops the tile
+after any step of an emulated cycle and resumes it with no step lost or
+repeated, and a sticky stop flag with the stopped step number. Revision B is
+made by two engineering changes on A's routed layouts, so both share the
+outline, pins, macros and power grid. The 1.0 GHz grade of both revisions is a
+drop-in for the 900 MHz one: the same outline, pins, macros, grid and chain
+order, closed again by layout from the same netlists. The grade is the layout
+of the next stepping and carries spare cells at both levels. Revision C, in
+the grade only, adds single stepping (`BREAKPOINT.ADVANCE`) and is made on the
+grade's revision B in metal alone, from those spare cells. The 900 MHz grade
+carries no spare cells, so no metal-only change can be made on it.
 
 ![Routed tile](doc/images/tile.png)
 
