@@ -152,27 +152,43 @@ Tile runs
 ---------
 
 The top's spare flops are sinks of the ungated root when the tree is built,
-since the top's tree has room (its insertion limit is 595 ps). Run T1 stopped
-in the tree stage: the trunk moves every register off the port net, and a held
-spare flop cannot be moved, so the flops are freed at the start of the stage.
-Run T2 closed at +61.2 ps, but the repair behind the tree had taken out the
-input buffer of ``step_sync`` and left the port on a gate, which revision B's
-change script found when it looked for that buffer; the repairs now hold the
-nets between the ports and their buffers. Run T3 (16 islands) read +90.3 ps
-at SS and +12.0 ps hold at FF, and run T4 (19 islands, below) +68.5 ps and
-+6.8 ps.
+since the top's tree has room (its insertion limit is 595 ps); they come
+earliest of the top's registers (439.5 ps at SS against a latest of 507.1 ps,
+flat skew 67.6 ps of 100). Run T1 stopped in the tree stage: the trunk moves
+every register off the port net, and a held spare flop cannot be moved, so the
+flops are freed at the start of the stage. Run T2 closed at +61.2 ps, but the
+repair behind the tree had taken out the input buffer of ``step_sync`` and
+left the port on a gate, which revision B's change script found when it
+looked for that buffer; the repairs now hold the nets between the ports and
+their buffers. In run T3 chain 3 of the top ended on a spare flop, held before
+the ports took their buffers, so ``scan_out[3]`` had none and flat hold read
+-1.3 ps at FF; the flops are now held right after the port buffers (+4.9 ps).
+Sign-off's timing of T3 then read -3.8 ps of hold in shift mode at FF on
+``axi_awaddr[13]``, and the grade's tile repairs now keep 15 ps of hold margin
+on the AXI inputs against their own clock's mean.
 
 Revision B on the new base
 --------------------------
 
-Revision B's change scripts ran unchanged on the rebuilt base. The first
-change removed 32 base cells (release 1.1: 33, one of them the repair buffer
-``load_slew8681``, which the rebuilt base does not have); ``make GRADE=1g
-frozen-except`` wrote the list into ``signoff/tile_b_1g.toml`` from the change
-report, and ``frozen-except-check`` fails on the old list::
+Revision B's change scripts ran unchanged on each rebuilt base. Its first
+change removes 34 base cells on the final base (release 1.1: 33, among them
+the repair buffer ``load_slew8681``, which the rebuilt base does not have;
+the earlier bases of this record gave 32 and then 34 with other names).
+``make GRADE=1g frozen-except`` writes the list into
+``signoff/tile_b_1g.toml`` from the change report, and ``frozen-except-check``
+fails on a stale list::
 
   frozen except: signoff/tile_b_1g.toml lists 33 cells, build/tile_b1_1g/reports/eco.txt
   removes 32; missing [], extra ['load_slew8681']
+
+Sign-off's electrical check of revision B then read 304.6 ps of slew at
+``u_cluster_2/spare_in[0]`` against 302.4 ps: the change's repair, on
+placement estimates, left the cancel to the north clusters on one buffer over
+some 200 um. With 10% of each slew limit in hand it read 316.0 ps, since the
+repair still saw no fault; the grade's change now buffers its wires every
+100 um, which passes. A run that gave revision B's repair 120 ps more setup
+margin on ``breakpoint`` (for revision C's gates behind it) gained revision C
+6 ps and was dropped.
 
 Revision C
 ----------
@@ -185,58 +201,64 @@ register states (with the register decode forced on part of the vectors) and
 matches every net against functions of the registers in ``eco/eco3/nets.py``:
 the sequencer's ``issue_step >= last_step``, its increment bits (3, 4 and 5
 only inverted, bit 6 only as the carry into it, which a spare XOR completes),
-the breakpoint's write decodes, the register access decode and revision A's
-version bit 0. The proof of the changed netlist against the patched RTL stands
-behind the match.
+the breakpoint's access decode, revision B's next state of ``breakpoint`` in
+both polarities, and revision A's version bit 0. The proof of the changed
+netlist against the patched RTL stands behind the match.
 
-.. list-table:: Revision C's change runs (finish stage, SS)
+.. list-table:: Revision C's change runs (finish stage, worst setup at SS)
    :header-rows: 1
 
    * - Run
-     - Islands by the control registers
      - Setup SS (ps)
      - Cause, and what the next run changed
    * - C1
-     - 2
      - -545.2
-     - Spares 60 to 85 um away, weak gates on long wires, the write decode
-       through five of them; three more islands go by the control registers
+     - Two islands by the control registers; spares 60 to 85 um away, weak
+       gates on long wires, the write decode through five of them. Three more
+       islands went by the control registers.
    * - C2
-     - 5
      - -14.0
-     - The write decode through NOR, NAND, AOI22 and INV, each select
-       loading four bits; the selects are built twice
+     - The write decode through NOR, NAND, AOI22 and INV, each select loading
+       four bits. The selects were built twice.
    * - C3
-     - 5
      - -8.7
-     - The decode's inverted net is tapped, one AND or NAND ahead of each bit
+     - The decode's inverted net was tapped, one gate ahead of each bit.
    * - C4
-     - 5
      - +39.3
-     - Met; then the base was rebuilt with port buffers at every chain end
+     - Met; then the base was rebuilt with port buffers at every chain end.
    * - C5
-     - 5
      - -76.7
-     - On the rebuilt base, revision B's old next state arrives later and
-       passes an AOI22 and an inverter; each bit now takes the old next
-       state's inverted net, which revision B forms, into one AOI22 or OAI22
+     - Revision B's old next state passed an AOI22 and an inverter. Each bit
+       then took it in the polarity its gate needs.
    * - C6
-     - 5
      - -34.5
-     - Six selects load the decode's own weak gate; they take it through the
-       island's strong buffer
-   * - C7
-     - 5
-     - see below
-     - Met
+     - Six selects loaded revision B's weak decode gate. They took it
+       through the island's strong buffer (+50.1 ps with revision B's extra
+       margin, +29.3 ps without it).
+   * - C7 to C9
+     - +16.0, -22.3, -70.3
+     - Rebuilt bases (AXI input hold margin, revision B's 100 um wires); one
+       breakpoint register stands 40 um south of the others, and the bits'
+       gates were taken from islands 20 to 35 um away.
+   * - C10, C11
+     - -63.3, -106.1
+     - A select group of its own for the far register; the decode formed again
+       from the register decode and the request's write and strobe; the five
+       islands packed around the registers. The resume step's NAND gates, placed
+       last, came from islands 70 to 125 um away.
+   * - C12
+     - +34.3
+     - The and-or bits take the resume step's increment directly and invert
+       their output; every gate of the change stands within 35 um of the cells
+       it serves.
 
-The finish stage of the last run and revision B's before it::
-
-  (figures filled in from the final run)
-
-The change uses one spare flop and the spare gates that ``reports/eco.txt``
-lists, rewires two read data inputs and the eight breakpoint inputs, and
+On the final build the change uses one spare flop and 36 spare gates of six
+islands, rewires the eight breakpoint inputs and read data bits 9 and 16, and
 routes only the nets whose pins changed; no cell is added, removed, moved or
-resized. Sign-off's frozen check reads the figures (``cells_added`` and
-``cells_moved`` 0, ``nets_rerouted`` counts the nets whose wires differ, the
-router's neighbours included).
+resized. The change's ends, worst slack before (revision B) and after
+(``make GRADE=1g change-paths``)::
+
+  change paths of build/tile_b_1g at ss:  breakpoint 124.6, read data 9 152.7, identity 199.4, advance none timed
+  change paths of build/tile_c_1g at ss:  breakpoint 34.3, read data 9 97.1, identity 215.0, advance 75.5
+  change paths of build/tile_b_1g at ff:  breakpoint 77.9, read data 9 88.6, identity 85.8, advance none timed
+  change paths of build/tile_c_1g at ff:  breakpoint 51.5, read data 9 103.8, identity 94.2, advance 84.2
