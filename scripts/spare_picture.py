@@ -116,7 +116,8 @@ def main():
             for row in range(top, min(height, top + bin_size)):
                 for column in range(left, min(width, left + bin_size)):
                     pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes((shade, shade + 20, 255))
-    for name, px, py in spares:
+    # Unused spares first, so that the used ones stand on top
+    for name, px, py in sorted(spares, key=lambda spare: spare[0] in used):
         colour = (0, 150, 0) if name in used else (220, 20, 20)
         box(px - 2, py - 2, px + 3, py + 3, colour)
 

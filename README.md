@@ -166,11 +166,34 @@ A, 1,374 in the grade), setup repair's cells (4,170 and 6,018) and the clock
 tree (612 and 660) to the 20,017 synthesized cells, of which 19,512 and 19,313
 keep their synthesis names.
 
+## Spare cells
+
+The 1.0 GHz grade carries spare cells at both levels for changes made in
+metal alone; the 900 MHz grade carries none. An island holds two scan flops,
+two inverters, a strong buffer, NAND2, AND2, AOI22, NOR2, OR2, XOR2 and OAI22,
+with a tie-high and a tie-low cell, all RVT, every input tied and every output
+but the flops' open. The flops are scan chain links on the ungated core clock.
+
+| Level | Islands | Spare cells | Farthest placed cell from an island |
+| --- | --- | --- | --- |
+| Cluster | 12 over the processor block, 8 without flops in the pin channels | 264 (0.9%) | 24.7 um |
+| Top | 9 over the band, 5 around the sequencer and control registers, 2 in the column, 1 by the clock hub, 2 by the north clusters' ports | 266 (1.4%) | see the spare inventory |
+
+Revision C uses one spare flop and 36 spare gates of six top islands.
+`make GRADE=1g spare-inventory CHECK_B=1 CHECK_C=1` reports every spare by kind
+and island, its ties, the spare flops' clocks and the distances, and on
+revision C the spares used and left; `doc/images/tile_c_1g_spares.png` shows
+the top's spares (red) and those revision C uses (green).
+
+![Spare cells of the grade's top](doc/images/tile_c_1g_spares.png)
+
 ## Hand-off
 
 `make handoff` collects both revisions' views of both grades in
 `build/handoff/a`, `build/handoff/b` (900 MHz), `build/handoff/a_1g` and
-`build/handoff/b_1g` (1.0 GHz), each with a `SHA256SUMS` file: the cluster's
+`build/handoff/b_1g` (1.0 GHz), and revision C's in `build/handoff/c_1g`
+(the changed tile with revision B's cluster views), each with a `SHA256SUMS`
+file: the cluster's
 and the tile's GDS, netlists, SPEF at SS, TT and FF (the kit has one set of
 extraction rules, so they hold the same values), LEF abstracts, Liberty at SS,
 TT and FF, the constraints of the functional and the scan shift mode, and the
@@ -183,8 +206,8 @@ and grades, and what the chip must provide.
 | Command | What it does |
 | --- | --- |
 | `make ci` | The test command: sign-off function checks with coverage and mutants, the cluster through placement with equivalence and floorplan checks, the early constraint runs of both levels of both grades on their placed layouts, the reset and scan checks |
-| `make signoff` | Both grades of both revisions from RTL to GDS, the changes' proofs, the sign-off command on all eight configurations, the own checks and the hand-off; `RECORD_CONFIGS="NAME ..."` renews those configurations' recorded figures |
-| `make release` | The sign-off command's release bars on all eight configurations, after `make signoff` |
+| `make signoff` | Both grades of both revisions and revision C from RTL to GDS, the changes' proofs, the sign-off command on all nine configurations, the own checks and the hand-off; `RECORD_CONFIGS="NAME ..."` renews those configurations' recorded figures |
+| `make release` | The sign-off command's release bars on all nine configurations, after `make signoff` |
 | `make handoff` | Both revisions' hand-off views of both grades |
 | `make cluster-routed cluster-views` | The cluster to GDS and its views |
 | `make tile-routed tile-views` | The tile to GDS and its views |
@@ -192,6 +215,10 @@ and grades, and what the chip must provide.
 | `make cluster-b tile-b` | Revision B's layouts from the routed base, with their views |
 | `make eco-equivalence` | Each change's netlist proved equal to its patched RTL |
 | `make b-own-checks` | The own checks on revision B |
+| `make rev-c-sources`, `make GRADE=1g tile-c` | Revision C's sources in `build/rev_c`, and its tile from revision B's routed grade tile |
+| `make GRADE=1g c-own-checks` | The own checks on revision C, with the change's paths before and after (`change-paths`) |
+| `make GRADE=1g spare-inventory spare-inventory-bad` | The spare inventory of the grade's layouts (`CHECK_B=1`, `CHECK_C=1` add revisions B and C), and its failure on damaged inputs |
+| `make GRADE=1g frozen-except` | Revision B's frozen exceptions renewed from its change report (`frozen-except-check` compares) |
 | `make loop-paths` | The cluster's forwarding loop and the cancel's paths in both revisions |
 | `make checks` | Reset and scan shift simulations, with their failure demonstrations, and the bench's listed four-state miss |
 | `make GRADE=1g ...` | Any of the above for the 1.0 GHz grade, in its own folders (`build/cluster_1g`, `build/tile_1g`, `build/cluster_b_1g`, `build/tile_b_1g`) |
@@ -204,17 +231,19 @@ link. The tools the flow needs, their versions and the step each runs are
 listed in `tools/README.rst`. Sign-off is the installed `signoff` command
 (version 1.6d), configured in `signoff/` (`cluster`, `tile`, `cluster_b`,
 `tile_b` and the grade's `cluster_1g`, `tile_1g`, `cluster_b_1g`,
-`tile_b_1g`); only its SIGNOFF PASS counts as signed off.
+`tile_b_1g`, `tile_c_1g`); only its SIGNOFF PASS counts as signed off.
 
 ## Documents
 
 * `doc/specification.rst`: the implementation plan, with sizing, floorplan,
-  clocking, budgets and both revisions' implementation.
-* `doc/interface.rst`: ports, registers, address map and timing of both
+  clocking, budgets and the three revisions' implementation.
+* `doc/interface.rst`: ports, registers, address map and timing of the three
   revisions, written to verify from.
 * `doc/integration.rst`: the hand-off views and what the chip provides.
 * `doc/design_review.rst`: the faults found in the plan, in the revision's
-  plan and in the speed grade's plan, and the test or run that covers each.
+  plan, in the speed grade's plan and in the plan of the spare cells and
+  revision C, and the test or run that covers each.
 * `runs/`: the table of runs (`runs.csv`), the recorded sign-off figures
   (`signoff.csv`) and a record of each run that decided something; the
-  grade's closure is in `runs/grade_1g.rst`.
+  grade's closure is in `runs/grade_1g.rst`, the spare cells and revision C
+  in `runs/spares.rst`.
