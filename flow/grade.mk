@@ -61,6 +61,14 @@ eco-paths: $(TILE_DIR)/final.odb $(TILE_B_DIR)/final.odb
 	@mkdir -p $(dir $@)
 	python3 scripts/pin_order.py $< --output $@
 
+# A grade's check builds the base's routed layouts where they are missing
+ifneq ($(GRADE),)
+$(CLUSTER_BASE_DIR)/final.def:
+	$(MAKE) GRADE= cluster-routed cluster-views
+$(TILE_BASE_DIR)/final.def:
+	$(MAKE) GRADE= tile-routed tile-views
+endif
+
 # $(1) level, $(2) base folder, $(3) grade folder, $(4) LEF and pin order of the grade to check
 drop_in = python3 scripts/check_drop_in.py --name $(1) --base-lef $(2)/views/$(1).lef --base-pins $(2)/views/pins.csv \
   --lef $(word 1,$(4)) --pins $(word 2,$(4))

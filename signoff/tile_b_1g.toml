@@ -22,9 +22,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # issue registers, which the change replaces whole and which then drives nothing. The change
 # finds them by query (build/tile_b1_1g/reports/eco.txt lists them as removed).
 except = [
-  "_11711_", "_14958_", "_14961_", "_14964_", "_14967_", "_14970_", "_14973_", "_14976_",
-  "_14977_", "hold14278", "_11713_", "_14960_", "_14963_", "_14966_", "_14969_", "_14972_",
-  "_14975_", "load_slew13708", "_11712_", "_14974_", "_11710_", "_14971_", "_11708_", "_14968_",
+  "_11711_", "_11713_", "_14958_", "_14961_", "_14964_", "_14967_", "_14970_", "_14973_",
+  "_14976_", "_14977_", "_14960_", "_14963_", "_14966_", "_14969_", "_14972_", "_14975_",
+  "load_slew13778", "_11712_", "_14974_", "_11710_", "_14971_", "_11708_", "_14968_", "load_slew8885",
   "_11701_", "_11707_", "_14965_", "_11706_", "_14962_", "_11704_", "_11705_", "_14959_",
   "_11702_", "_11703_",
 ]

@@ -18,6 +18,12 @@ proc samples_port {inst} {
   expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
 }
 
+# A flop that must not end a chain: a synchronizer's first stage, or a spare flop, whose
+# clock comes early and would leave the scan output short of hold
+proc poor_chain_end {inst} {
+  expr {[samples_port $inst] || [string match spare_* [$inst getName]]}
+}
+
 # Stitch the scan flops into balanced chains, each in a stripe of the core that it
 # climbs on its west half and descends on its east half, from scan_in[k] to scan_out[k].
 # SDFH has only QN, so each stage inverts, and falling-edge flops lead each chain.
@@ -50,10 +56,10 @@ proc stitch_scan_chains {count in_port out_port report {heads {}}} {
     set rising [lmap name $names { expr {[string match SDFL* [[[$block findInst $name] getMaster] getName]] ? [continue] : $name} }]
     set names [concat $falling $rising]
 
-    # Never end on a synchronizer's first stage
-    if {[samples_port [$block findInst [lindex $names end]]]} {
+    # Never end on a synchronizer's first stage or a spare flop
+    if {[poor_chain_end [$block findInst [lindex $names end]]]} {
       set index [llength $names]
-      while {[incr index -1] > 0 && [samples_port [$block findInst [lindex $names $index]]]} {}
+      while {[incr index -1] > 0 && [poor_chain_end [$block findInst [lindex $names $index]]]} {}
       set names [concat [lreplace $names $index $index] [list [lindex $names $index]]]
     }
 
