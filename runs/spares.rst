@@ -148,6 +148,119 @@ run 10 repairs with 15 ps of hold margin on global routes.
   utilization: 56.5% (3727 um2 of cells over 6600 um2 placeable, limit 60%) PASS
   vt share: SLVT 7256, LVT 3963, RVT 17283 of 28502 cells, SLVT 25.5% (limit 35%) PASS
 
+The grade before and after
+--------------------------
+
+Release 1.1's figures against those of the clean run of the spare cells'
+commit (the sign-off command and the own checks; path classes by ``make
+GRADE=1g path-classes STAGE=final`` on the same layouts).
+
+.. list-table:: Worst setup slack at SS by class, routed and extracted (ps)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - With spares
+   * - Cluster: forwarding loop
+     - +121.5
+     - +112.2
+   * - Cluster: stack read
+     - +56.5
+     - +58.6
+   * - Cluster: ``result_out``
+     - +80.7
+     - +79.3
+   * - Cluster: other outputs
+     - +68.7
+     - +94.5
+   * - Cluster: inputs ``fetch_valid``, ``fetch_step``
+     - +54.6
+     - +122.2
+   * - Cluster: inputs ``load_read``, ``load_write``
+     - +68.8
+     - +173.4
+   * - Cluster: inputs ``load_addr``, ``load_wdata``, ``load_strobe``
+     - +56.8
+     - +138.8
+   * - Cluster: into the SRAMs
+     - +195.6
+     - +228.3
+   * - Cluster: all (``scan_en``, held in sign-off)
+     - +45.2
+     - +43.5
+   * - Tile: cluster ``result_out`` to the network
+     - +90.9
+     - +56.6
+   * - Tile: into the clusters
+     - +123.0
+     - +133.1
+   * - Tile: access engine
+     - +177.4
+     - +179.8
+   * - Tile: schedule SRAM read
+     - +258.1
+     - +233.5
+   * - Tile: links in / out
+     - +187.0 / +158.8
+     - +235.9 / +118.9
+   * - Tile: sequencer
+     - +209.1
+     - +175.6
+   * - Flat: north clusters to the band
+     - +103.8
+     - +59.3
+   * - Flat: south clusters to the band
+     - +91.3
+     - +57.1
+   * - Flat: band to the north clusters
+     - +123.0
+     - +133.1
+   * - Flat: all
+     - +55.9
+     - +56.1
+
+.. list-table:: The grade's other figures, revision A
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - With spares
+   * - Cluster setup at SS / hold at FF (sign-off)
+     - +37.1 / +5.7 ps
+     - +37.2 / +4.3 ps
+   * - Tile setup at SS / hold at FF, func and shift (sign-off)
+     - +105.3 / +12.5 / +8.5 ps
+     - +57.1 / +11.6 / +11.6 ps
+   * - Cluster insertion / skew at SS (own check)
+     - 247.2 / 43.3 ps
+     - 241.3 / 42.7 ps
+   * - Tile ``clk`` insertion at SS / skew at FF (flat)
+     - 512.2 / 75.3 ps
+     - 507.0 / 76.1 ps
+   * - SLVT share, cluster / top
+     - 28.5% / 8.3%
+     - 25.5% / 7.9%
+   * - SRAM-input hold buffers in the cluster
+     - 86
+     - 60
+   * - Cells, cluster / top (sign-off's placed cells)
+     - 27,635 / 17,837
+     - 28,502 / 18,762
+   * - Power, cluster / tile (TT, workload)
+     - 60.4 / 279.8 mW
+     - 60.6 / 280.9 mW
+   * - Leakage, cluster / top
+     - 1.166 / 0.679 mW
+     - 1.154 / 0.679 mW
+
+The tile's setup margin falls from +105.3 to +57.1 ps, on the paths from the
+clusters' result copies into the network (flat +59.3 ps from the north
+clusters, +57.1 ps from the south ones; release 1.1 +103.8 and +91.3 ps).
+Those nets pass the islands in the vertical channel and in the rows by the
+north clusters' ports; the cause was not traced further. The top's spare
+flops are its earliest clock sinks (436.1 ps at SS against a latest register
+at 507.0 ps), which sets the flat skew.
+
 Tile runs
 ---------
 
