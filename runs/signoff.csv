@@ -39,18 +39,18 @@ cluster_b,synth_cells,20048
 cluster_b,timed_endpoints,19491
 cluster_b,wire_length_um,376786
 cluster_b_1g,bench_lut_evals_per_cycle,64
-cluster_b_1g,cell_area_um2,3673.78
+cluster_b_1g,cell_area_um2,3728.47
 cluster_b_1g,core_area_um2,21504.9
 cluster_b_1g,die_area_um2,22167.4
 cluster_b_1g,excepted_endpoints,0
 cluster_b_1g,exceptions,1
-cluster_b_1g,hold_slack_ns,0.005713
+cluster_b_1g,hold_slack_ns,0.004275
 cluster_b_1g,period_ns,1
-cluster_b_1g,power_mw,60.4486
-cluster_b_1g,setup_slack_ns,0.037106
+cluster_b_1g,power_mw,60.5642
+cluster_b_1g,setup_slack_ns,0.037512
 cluster_b_1g,synth_cells,20135
-cluster_b_1g,timed_endpoints,19491
-cluster_b_1g,wire_length_um,375001
+cluster_b_1g,timed_endpoints,19563
+cluster_b_1g,wire_length_um,379618
 tile,bench_lut_evals_per_cycle,64
 tile,cell_area_um2,2167.81
 tile,core_area_um2,116785
@@ -66,19 +66,19 @@ tile,synth_cells,9849
 tile,timed_endpoints,6906
 tile,wire_length_um,367410
 tile_1g,bench_lut_evals_per_cycle,64
-tile_1g,cell_area_um2,2073.67
+tile_1g,cell_area_um2,2155.35
 tile_1g,core_area_um2,116785
 tile_1g,die_area_um2,165999
 tile_1g,excepted_endpoints,8
 tile_1g,exceptions,12
-tile_1g,hold_slack_ns,0.008525
+tile_1g,hold_slack_ns,0.011643
 tile_1g,max_delays_ns,1
 tile_1g,period_ns,1
-tile_1g,power_mw,279.831
-tile_1g,setup_slack_ns,0.105286
+tile_1g,power_mw,280.86
+tile_1g,setup_slack_ns,0.05714
 tile_1g,synth_cells,9849
-tile_1g,timed_endpoints,6906
-tile_1g,wire_length_um,365963
+tile_1g,timed_endpoints,6982
+tile_1g,wire_length_um,368182
 tile_b,bench_lut_evals_per_cycle,64
 tile_b,cell_area_um2,2197.47
 tile_b,core_area_um2,116785
@@ -94,16 +94,30 @@ tile_b,synth_cells,9950
 tile_b,timed_endpoints,7014
 tile_b,wire_length_um,374296
 tile_b_1g,bench_lut_evals_per_cycle,64
-tile_b_1g,cell_area_um2,2101.46
+tile_b_1g,cell_area_um2,2183.66
 tile_b_1g,core_area_um2,116785
 tile_b_1g,die_area_um2,165999
 tile_b_1g,excepted_endpoints,8
 tile_b_1g,exceptions,12
-tile_b_1g,hold_slack_ns,0.00726
+tile_b_1g,hold_slack_ns,0.011663
 tile_b_1g,max_delays_ns,1
 tile_b_1g,period_ns,1
-tile_b_1g,power_mw,279.884
-tile_b_1g,setup_slack_ns,0.105036
-tile_b_1g,synth_cells,9690
-tile_b_1g,timed_endpoints,7014
-tile_b_1g,wire_length_um,372572
+tile_b_1g,power_mw,280.92
+tile_b_1g,setup_slack_ns,0.056638
+tile_b_1g,synth_cells,9807
+tile_b_1g,timed_endpoints,7090
+tile_b_1g,wire_length_um,374312
+tile_c_1g,bench_lut_evals_per_cycle,64
+tile_c_1g,cell_area_um2,2183.66
+tile_c_1g,core_area_um2,116785
+tile_c_1g,die_area_um2,165999
+tile_c_1g,excepted_endpoints,8
+tile_c_1g,exceptions,12
+tile_c_1g,hold_slack_ns,0.011665
+tile_c_1g,max_delays_ns,1
+tile_c_1g,period_ns,1
+tile_c_1g,power_mw,280.921
+tile_c_1g,setup_slack_ns,0.048834
+tile_c_1g,synth_cells,9773
+tile_c_1g,timed_endpoints,7092
+tile_c_1g,wire_length_um,375766

@@ -375,3 +375,37 @@ resized. The change's ends, worst slack before (revision B) and after
   change paths of build/tile_c_1g at ss:  breakpoint 34.3, read data 9 97.1, identity 215.0, advance 75.5
   change paths of build/tile_b_1g at ff:  breakpoint 77.9, read data 9 88.6, identity 85.8, advance none timed
   change paths of build/tile_c_1g at ff:  breakpoint 51.5, read data 9 103.8, identity 94.2, advance 84.2
+
+Sign-off
+--------
+
+``make GRADE=1g signoff-grade`` on a clean checkout of ``a7f2812`` (89
+minutes, the sign-off command on 14 cores, each configuration with
+``--record``)::
+
+  SIGNOFF PASS cluster_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tile_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS cluster_b_1g: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tile_b_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+  SIGNOFF PASS tile_c_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Revision C's configuration freezes ports, pins, pin order, outline and base
+layers against revision B's routed grade tile: ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` are 0, and 88 nets
+differ in their wires. Its tile reads +48.8 / +199.3 / +257.9 ps of setup at
+SS, TT and FF and +11.7 ps of hold at FF (revision B: +56.6 / +200.6 / +258.9
+and +11.7 ps). The spare inventory of the same run::
+
+  spares cluster_1g: 264 cells in 20 islands (0.93% of 28502), 24 flops at 194.8 to 210.5 ps (limit 240),
+    insertion 238.2 ps, farthest cell 24.7 um (limit 50) PASS
+  spares tile_1g: 266 cells in 19 islands (1.42% of 18762), 38 flops at 436.2 to 455.1 ps, insertion 458.7 ps,
+    farthest cell 52.6 um (limit 55), islands near u_sequencer 2, u_control_registers 5, u_core_access 4 PASS
+  spares tile_c_1g: 266 cells in 19 islands (1.40% of 19002), 38 flops at 436.2 to 464.3 ps, insertion 470.7 ps,
+    farthest cell 52.6 um (limit 55), islands near u_sequencer 4, u_control_registers 4, u_core_access 4,
+    37 used, 229 left PASS
+  spares: failed on each damaged cluster as it must
+
+The inventory's insertion is the latest arrival of the level's own registers
+in its own timing; the flat clock check gives the tile's (507.0 ps at SS).
+The 900 MHz grade's part of the same run was stopped unfinished at the end of
+the session; ``make release`` has not run.

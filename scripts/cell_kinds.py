@@ -3,8 +3,8 @@
 
 Each component is counted once, by its master and then by the name that the flow gave it:
 blocks and SRAMs, taps, fill and decap, clock tree cells, hold buffers, port buffers, the
-repairs' buffers and rebuilt cells, engineering-change cells, and the rest, which keep
-their synthesis names. Prints a table and, with --csv, writes it too. Fails on a DEF
+repairs' buffers and rebuilt cells, engineering-change cells, spare cells, and the rest,
+which keep their synthesis names. Prints a table and, with --csv, writes it too. Fails on a DEF
 without components.
 """
 
@@ -23,6 +23,7 @@ KINDS = [
     ("slew, load and length buffers", lambda name, master: re.match(r"(load_slew|max_cap|max_length|wire|split)\d+$", name)),
     ("setup repair: buffers and rebuilt cells", lambda name, master: re.match(r"(rebuffer|remap|clone|gate_clone|sizeup|vt)\w*\d+$", name)),
     ("engineering change", lambda name, master: name.startswith(("eco1", "eco2", "eco_"))),
+    ("spare cells", lambda name, master: name.startswith("spare_")),
     ("synthesized", lambda name, master: True),
 ]
 

@@ -27,98 +27,120 @@ The routed tile of revision A, drawn by `make tile-picture-readme`
 
 ## Status
 
-**Release 1.1** is commit `704c1c7`: release 1.0's 900 MHz grade and the
-1.0 GHz grade of both revisions, with their flow, constraints and sign-off
-configurations. `make signoff` passed on a clean checkout of it as below, and
-`make release`, the sign-off command's release bars, then passed on all eight
-configurations of the same build in 141 minutes (`runs/runs.csv`, row
-`release_1_1`; the lines are in `runs/grade_1g.rst`, section Release bars).
-The commits after it change documents and records, the comments of one
-constraint file, and add the measuring script `scripts/port_budgets.tcl`.
+**Release 1.2 is not made yet.** Commit `a7f2812` holds release 1.2's design:
+spare cells at both levels of the 1.0 GHz grade, the grade's revisions A and
+B closed again on that base, and revision C made on the grade's revision B in
+metal alone, with their flow, constraints, checks and sign-off configurations.
+The commits after it add documents and records only. On a clean checkout of
+`a7f2812`, the grade's part of `make signoff` (`make GRADE=1g signoff-grade`,
+89 minutes, the sign-off command on 14 cores) built the grade's three revisions from RTL to GDS,
+proved each change equal to its patched RTL, ran every own check with the
+spare inventory, and ended SIGNOFF PASS on all five of the grade's
+configurations, each recorded with `--record` (`cluster_1g` 28 checks,
+`tile_1g` 29, `cluster_b_1g` 29, `tile_b_1g` 30, `tile_c_1g` 30); the hand-off
+of `a_1g`, `b_1g` and `c_1g` was written. The 900 MHz grade's part of that run
+was stopped unfinished at the end of the session, and `make release` has not
+run on `a7f2812`; both are open (below).
 
-`make signoff` from a clean checkout of commit `704c1c7` built both grades of
-both revisions from RTL to GDS, proved each engineering change equal to its
-patched RTL in each grade, ran the sign-off command on all eight configurations
-and ran every own check, in 186 minutes. All eight configurations ended SIGNOFF
-PASS (`cluster` 29 checks, `tile` 30, `cluster_b` 29 with its record renewed,
-`tile_b` 30 with its record renewed, `cluster_1g` 29, `tile_1g` 30,
-`cluster_b_1g` 30, `tile_b_1g` 31), every own check passed, and
-`signoff/pending` is empty. The run renewed revision B's recorded figures at
-900 MHz (`RECORD_CONFIGS="cluster_b tile_b"`); the grade's had been recorded by
-a run of each configuration with `--record` before it. The RTL of revision A is
-frozen at commit `3e8c6f1`; revision B's RTL, model and bench are patches in
+The 900 MHz grade carries no spare cells and keeps its layouts: with the flow
+of `a7f2812`, revisions A and B at 900 MHz rebuild with final DEF, netlists,
+SPEF and views identical by checksum to release 1.1's build (only the GDS's
+time stamp differs), so their sign-off of release 1.1 and their recorded
+figures stand.
+
+**Release 1.1** is commit `704c1c7`: release 1.0's 900 MHz grade and the
+1.0 GHz grade of revisions A and B. `make signoff` on its clean checkout (186
+minutes) and then `make release` (141 minutes) passed on all eight
+configurations (`runs/runs.csv`, rows `clean_signoff_4` and `release_1_1`).
+Release 1.0 is commit `b63935e` (900 MHz only). The RTL of revision A is frozen
+at commit `3e8c6f1`; revision B's and C's RTL, model and bench are patches in
 `eco/`, and the testbench is locked.
 
-Release 1.0 is commit `b63935e` (900 MHz only). Since then the change scripts
-of revision B spread the new registers over the nearest clock leaves and size
-the change's cells for setup, which moved revision B at 900 MHz: its tile now
-reads +102.6 ps of setup slack at SS (release 1.0: +40.9 ps) and adds 285 cells
-(release 1.0: 270). Its figures were renewed in `runs/signoff.csv`. Revision A
-at 900 MHz rebuilds bit for bit as released and keeps its recorded figures.
-
-| Target | Limit, 900 MHz / 1.0 GHz | A, 900 MHz | B, 900 MHz | A, 1.0 GHz | B, 1.0 GHz | Source |
-| --- | --- | --- | --- | --- | --- | --- |
-| Throughput | 64 LUT4 evaluations per cycle | 64 | 64 | 64 | 64 | bench `workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | sign-off mutants |
-| Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | 97.8% / 97.3% | 97.4% / 96.8% | 97.8% / 97.3% | sign-off coverage |
-| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | +43.3 / +173.8 / +244.8 ps | +37.1 / +115.9 / +157.4 ps | +37.1 / +115.9 / +157.4 ps | cluster sign-off |
-| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | +31.0 / +17.1 / +6.4 ps | +29.2 / +18.4 / +5.7 ps | +29.2 / +18.4 / +5.7 ps | cluster sign-off |
-| Cluster cells, synthesized / routed | 44,000 | 20,017 / 25,918 | 20,048 / 25,927 | 20,017 / 27,635 | 20,135 / 27,645 | cluster sign-off |
-| Cluster utilization, routed | 60% (own) | 54.0% | 54.1% | 55.6% | 55.7% | own check |
-| Cluster clock insertion, SS / TT / FF | 250 ps inside (own) | 246.0 / 192.1 / 164.2 ps | the same | 247.2 / 192.8 / 165.0 ps | the same | own check |
-| Cluster clock skew, SS / TT / FF | 50 ps inside (own) | 27.0 / 25.2 / 24.6 ps | the same | 43.3 / 36.0 / 34.9 ps | 43.2 / 36.0 / 34.9 ps | own check |
-| Cluster static drop | 1.0% / 0.6% | 0.39% at 54.3 mW | 0.39% | 0.43% at 60.4 mW | 0.43% | cluster sign-off |
-| SRAM-input hold buffers in the cluster | A's 32 (review G4) | 32 | 32 | 86 | 86 | `make sram-launch` |
-| Tile setup slack, func, SS / TT / FF | 0 | +172.3 / +280.7 / +333.8 ps | +102.6 / +281.8 / +336.1 ps | +105.3 / +229.1 / +278.2 ps | +105.0 / +240.5 / +291.8 ps | tile sign-off |
-| Tile hold slack, func, SS / TT / FF | 0 | +45.0 / +25.2 / +12.6 ps | +34.0 / +22.1 / +12.6 ps | +48.2 / +26.9 / +12.5 ps | +40.8 / +21.1 / +8.9 ps | tile sign-off |
-| Tile hold slack, shift, FF | 0 | +9.0 ps | +8.7 ps | +8.5 ps | +7.3 ps | tile sign-off |
-| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | +50.2 ps (SS) / +7.4 ps (FF) | +55.9 ps (SS) / +6.9 ps (FF) | +55.9 ps (SS) / +6.9 ps (FF) | own flat timing |
-| Flat setup / hold, shift, worst corner | 0 | +564.4 ps (SS) / +7.4 ps (FF) | +567.7 ps (SS) / +7.4 ps (FF) | +452.7 ps (SS) / +6.9 ps (FF) | +452.0 ps (SS) / +6.9 ps (FF) | own flat timing |
-| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 506.0 / 403.5 / 351.9 ps | 506.1 / 403.5 / 352.0 ps | 512.2 / 410.2 / 358.3 ps | 512.2 / 410.2 / 358.3 ps | own flat clock check |
-| `axi_clk` insertion, SS | 714 ps | 470.0 ps | 470.5 ps | 469.2 ps | 470.0 ps | own flat clock check |
-| Skew across the tile, SS / TT / FF | 100 ps | 53.3 / 55.6 / 59.1 ps | 53.2 / 55.5 / 59.0 ps | 69.4 / 71.8 / 75.3 ps | 67.7 / 69.4 / 72.5 ps | own flat clock check |
-| Skew between cluster clock pins, SS | 30 ps | 17.6 ps | 17.6 ps | 17.4 ps | 17.4 ps | own flat clock check |
-| Tile static drop, VDD / VSS | 2.0% / 2.4% | 1.95% / 1.90% (clusters at 54.3 mW) | 1.95% / 1.90% | 2.17% / 2.11% (clusters at 60.4 mW) | 2.17% / 2.11% | tile sign-off |
-| SLVT share, cluster / tile top | 35% | 4.4% / 6.0% | 4.4% / 6.1% | 28.5% / 8.3% | 28.4% / 8.3% | own checks |
+| Target | Limit, 900 MHz / 1.0 GHz | A, 900 MHz | B, 900 MHz | A, 1.0 GHz | B, 1.0 GHz | C, 1.0 GHz | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Throughput | 64 LUT4 evaluations per cycle | 64 | 64 | 64 | 64 | 64 | bench `workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | 97.8% / 97.3% | 97.4% / 96.8% | 97.8% / 97.3% | 97.8% / 97.4% | sign-off coverage |
+| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | +43.3 / +173.8 / +244.8 ps | +37.2 / +118.6 / +154.9 ps | +37.1 / +115.9 / +157.4 ps | B's cluster | cluster sign-off |
+| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | +31.0 / +17.1 / +6.4 ps | +15.5 / +13.3 / +4.3 ps | +29.2 / +18.4 / +5.7 ps | B's cluster | cluster sign-off |
+| Cluster cells, synthesized / routed | 44,000 | 20,017 / 25,918 | 20,048 / 25,927 | 20,017 / 28,502 | 20,135 / 28,511 | B's cluster | cluster sign-off |
+| Cluster utilization, routed | 60% (own) | 54.0% | 54.1% | 56.5% | 56.5% | B's cluster | own check |
+| Cluster clock insertion, SS / TT / FF | 250 ps inside (own) | 246.0 / 192.1 / 164.2 ps | the same | 241.3 / 189.5 / 163.4 ps | the same | B's cluster | own check |
+| Cluster clock skew, SS / TT / FF | 50 ps inside (own) | 27.0 / 25.2 / 24.6 ps | the same | 42.7 / 35.7 / 32.7 ps | the same | B's cluster | own check |
+| Cluster static drop | 1.0% / 0.6% | 0.39% at 54.3 mW | 0.39% | 0.43% at 60.6 mW | 0.43% | B's cluster | cluster sign-off |
+| SRAM-input hold buffers in the cluster | A's 32 (review G4) | 32 | 32 | 60 | 60 | B's cluster | `make sram-launch` |
+| Tile setup slack, func, SS / TT / FF | 0 | +172.3 / +280.7 / +333.8 ps | +102.6 / +281.8 / +336.1 ps | +57.1 / +233.1 / +283.7 ps | +56.6 / +200.6 / +258.9 ps | +48.8 / +199.3 / +257.9 ps | tile sign-off |
+| Tile hold slack, func, SS / TT / FF | 0 | +45.0 / +25.2 / +12.6 ps | +34.0 / +22.1 / +12.6 ps | +37.1 / +22.5 / +11.6 ps | +37.0 / +22.5 / +11.7 ps | +37.1 / +22.6 / +11.7 ps | tile sign-off |
+| Tile hold slack, shift, FF | 0 | +9.0 ps | +8.7 ps | +11.6 ps | +11.7 ps | +11.7 ps | tile sign-off |
+| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | +50.2 ps (SS) / +7.4 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +51.5 ps (SS) / +5.7 ps (FF) | own flat timing |
+| Flat setup / hold, shift, worst corner | 0 | +564.4 ps (SS) / +7.4 ps (FF) | +567.7 ps (SS) / +7.4 ps (FF) | +455.4 ps (SS) / +5.7 ps (FF) | +457.3 ps (SS) / +5.7 ps (FF) | +456.5 ps (SS) / +5.7 ps (FF) | own flat timing |
+| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 506.0 / 403.5 / 351.9 ps | 506.1 / 403.5 / 352.0 ps | 507.0 / 404.8 / 354.1 ps | 507.1 / 404.9 / 354.2 ps | 507.1 / 404.9 / 354.2 ps | own flat clock check |
+| `axi_clk` insertion, SS | 714 ps | 470.0 ps | 470.5 ps | 451.4 ps | 451.7 ps | 451.8 ps | own flat clock check |
+| Skew across the tile, SS / TT / FF | 100 ps | 53.3 / 55.6 / 59.1 ps | 53.2 / 55.5 / 59.0 ps | 70.9 / 72.1 / 76.1 ps | 71.0 / 72.2 / 76.1 ps | 71.0 / 72.2 / 76.1 ps | own flat clock check |
+| Skew between cluster clock pins, SS | 30 ps | 17.6 ps | 17.6 ps | 17.8 ps | 17.8 ps | 17.8 ps | own flat clock check |
+| Tile static drop, VDD / VSS | 2.0% / 2.4% | 1.95% / 1.90% (clusters at 54.3 mW) | 1.95% / 1.90% | 2.17% / 2.12% (clusters at 60.6 mW) | 2.17% / 2.12% | 2.17% / 2.12% | tile sign-off |
+| SLVT share, cluster / tile top | 35% | 4.4% / 6.0% | 4.4% / 6.1% | 25.5% / 7.9% | 25.4% / 7.9% | 25.4% / 7.9% | own checks |
+| Spare cells, cluster / top | about 1% (own) | none | none | 264 / 266 | 264 / 266 | 264 / 266, 37 of the top's used | spare inventory |
+| Farthest placed cell from an island, cluster / top | about 50 um (own) | | | 24.7 / 52.6 um | 24.7 / 52.6 um | 24.7 / 52.6 um | spare inventory |
 | Cells added or moved by the changes | 2% of each level | | tile 285 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) | | tile 266 added, 33 removed, 0 moved (2% of the grade's base is 356); cluster 10 added, 0 moved (552) | sign-off frozen, goals |
-| Power, cluster / tile (TT, workload) | none | 54.3 / 251.7 mW | 54.3 / 251.7 mW | 60.4 / 279.8 mW | 60.4 / 279.9 mW | sign-off power |
-| DRC and LVS, both levels | clean | clean; DRC on the deck's windows (cluster 48 of 240, tile 337 of 1,681) | the same | the same | the same | sign-off |
+| Power, cluster / tile (TT, workload) | none | 54.3 / 251.7 mW | 54.3 / 251.7 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | sign-off power |
+| DRC and LVS, both levels | clean | clean; DRC on the deck's windows (cluster 48 of 240, tile 337 of 1,681) | the same | the same | the same | the same | sign-off |
 | Outline, pins, macros, chain order | A's | | the same | equal to A's | the same | own drop-in check, sign-off frozen |
-| Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | the same | the same | the same | tile floorplan check |
+| Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | the same | the same | the same | the same | tile floorplan check |
 
 Figures of the 900 MHz grade's revision A come from release 1.0's clean run
-(`runs/runs.csv`, row `clean_signoff_3`; A rebuilds bit for bit and its
-recorded figures in `runs/signoff.csv` still hold). Those of revision B at
-900 MHz and of the 1.0 GHz grade come from the clean run of `704c1c7`
-(`runs/runs.csv`, row `clean_signoff_4`). The grade's own checks and closure
-are in `runs/grade_1g.rst`, which names each run.
+(`runs/runs.csv`, row `clean_signoff_3`), those of revision B at 900 MHz from
+release 1.1's (`clean_signoff_4`); both still hold, since those layouts
+rebuild identical. The 1.0 GHz grade's come from the clean run of `a7f2812`
+(`runs/runs.csv`, row `clean_signoff_5`), and the spare cells' runs, revision
+C's change and the grade's figures before and after the spares are in
+`runs/spares.rst`.
 
-Closed: all eight configurations at SIGNOFF PASS in one clean `make signoff`
-and under the release bars of `make release` on the same build, every own
-check passing on both grades, each change proved equal to its patched
-RTL in both grades by the equivalence checker, the drop-in check of the grade,
-and the hand-off of both revisions of both grades built (`build/handoff/a`,
-`b`, `a_1g`, `b_1g`). `signoff/pending` is empty.
+Closed: the grade's five configurations at SIGNOFF PASS in one clean run,
+with their records renewed; every own check of the grade passing (drop-in,
+scan shift through every chain, flat timing and clocks, SLVT share,
+utilization, the cluster's clock tree, reset, the spare inventory on all
+five layouts) with each check's failure demonstration; the four changes of
+the grade (cluster B, tile B1, tile B, tile C) proved equal to their patched
+RTL by the equivalence checker; revision C made with no cell added, removed,
+moved or resized (sign-off's frozen check with base layers); the hand-off of
+`a_1g`, `b_1g` and `c_1g`. `signoff/pending` is empty.
 
 Open items:
 
+* Release 1.2 is not made: the 900 MHz grade's part of `make signoff` on a
+  clean checkout of `a7f2812` has not completed, and `make release` has not
+  run on it.
+* The top carries 266 spare cells, 1.4% of its cells against the plan's
+  about 1%: the distance rule needs 14 islands over the band, the column,
+  the clock hub and the north clusters' ports, and revision C needed five
+  packed by the debug registers. The farthest placed cell of the top stands
+  52.6 um from an island, against the plan's about 50 um.
+* In the cluster the spare flops join the ungated root after the tree is
+  built, each island's pair behind a buffer of its own, not as sinks of the
+  tree builder: as sinks they took the insertion to 256.0 ps against 250
+  (design review H1 and H3, `runs/spares.rst`).
+* The grade's tile setup margin fell from +105.3 to +57.1 ps with the spares,
+  on the clusters' result copies into the network; its cause was not traced.
+  Revision C's tile reads +48.8 ps at SS, its worst path the AXI request
+  through the register decode into `breakpoint`.
+* The bench's test `advance_short_reset` fails and stays out of the sign-off
+  list as a listed miss: after a one-cycle `rst_n` pulse, a register read
+  presented right after the pin rises is answered by the access engine
+  before the core reset reaches the registers, with the old value and OKAY.
+  This is revision A's behaviour; the interface document gives no minimum
+  `rst_n` width.
 * DRC reads the windows that the sign-off command draws: 48 of 240 at the
   cluster and 337 of 1,681 at the tile, in every configuration. No other draw
   was run.
 * Power and static drop rest on the SRAM's power, which the specification sets
   (4.0 mW at 900 MHz, 4.44 mW in the grade), and on its typical-only timing
   view, so the command marks them as estimates.
-* SRAM input hold in the grade (review G4): the launching registers are on
-  RVT and their clock at FF comes no earlier than in A (earliest 122.3 ps,
-  mean 131.2 ps; A: 122.2 and 128.7), but hold repair put 86 buffers on SRAM
-  inputs, against A's 32. 87 of the cells between those registers and the
-  SRAMs are SLVT (A: 9), nearly all inverters on the instruction registers'
-  outputs that the decode's setup also needs.
-* The grade's skews are larger than A's and inside their limits: 43.3 ps in
-  the cluster at SS (50; A: 27.0) and 75.3 ps across the tile at FF (100; A:
-  59.1). The cluster's tree came out with 38.0 ps at 1.0 ns before any change
-  of the grade (run 1), and the buffers that delay the SRAM launching
-  registers' leaves add to it.
+* SRAM input hold in the grade (review G4): hold repair puts 60 buffers on
+  SRAM inputs, against A's 32 (release 1.1: 86).
+* The grade's skews are larger than A's and inside their limits: 42.7 ps in
+  the cluster at SS (50; A: 27.0) and 76.1 ps across the tile at FF (100; A:
+  59.1), where the top's spare flops are the earliest sinks.
 * Mutants that survive, all in revision A's logic: at the tile, the
   sequencer's reset term in the cycle-start count and the window engine's
   data capture condition are not observable at the ports, and the AXI reset
@@ -134,37 +156,41 @@ Open items:
   `truth_table[operands]` is not; with the model's LUT made as pessimistic,
   the same run passes. `make check-xprop` (part of `make checks`) requires
   both outcomes.
-* The tile's equivalence proofs of revision B use the checker's mode settled,
-  since mode replace gave no answer on the registers behind the AXI clock
-  divider; the sign-off command's own equiv and rtl checks pass on both
-  levels of both grades.
+* The tile's equivalence proofs of revisions B and C use the checker's mode
+  settled, and the proofs' netlists leave out the unused spare cells (for
+  which the checker finds no partner) and give revision C's ADVANCE flop its
+  register's name; the sign-off command's own equiv and rtl checks read the
+  whole netlists and pass.
 * The kit has no antenna rules, so the antenna check does not apply.
 
 ### Cells
 
 As placed, release 1.0's tile holds 122,174 standard cells besides taps, fill
 and decap: four routed clusters of 25,918 and a routed top of 18,502
-(sign-off's placed cells). The grade's holds 128,377: four of 27,635 and a top
-of 17,837. The requirements estimate about 102,000, so the layouts carry 20%
-and 26% more. The top's synthesized netlist has 9,849 cells (and its 4 clusters
-and 5 SRAMs); `make cell-kinds` counts the routed top by kind:
+(sign-off's placed cells). The grade with its spare cells holds 132,770: four
+clusters of 28,502 and a top of 18,762 (release 1.1: 128,377). The
+requirements estimate about 102,000, so the layouts carry 20% and 30% more.
+The top's synthesized netlist has 9,849 cells (and its 4 clusters and 5
+SRAMs); `make cell-kinds` counts the routed top by kind:
 
-| Top cells, routed | A, 900 MHz | A, 1.0 GHz |
-| --- | --- | --- |
-| Synthesized cells that keep their synthesis names | 9,473 | 9,803 |
-| Slew, load and wire-length buffers of the repairs | 5,177 | 4,760 |
-| Setup repair's buffers and rebuilt cells | 3,114 | 2,531 |
-| Hold buffers | 452 | 442 |
-| Port buffers | 158 | 158 |
-| Clock trunk, taps and tree | 128 | 143 |
-| All but taps, fill and decap | 18,502 | 17,837 |
-| Taps / fill and decap, not counted | 7,896 / 166,889 | 7,896 / 166,875 |
+| Top cells, routed | A, 900 MHz | A, 1.0 GHz, release 1.1 | A, 1.0 GHz, with spares |
+| --- | --- | --- | --- |
+| Synthesized cells that keep their synthesis names | 9,473 | 9,803 | 9,702 |
+| Slew, load and wire-length buffers of the repairs | 5,177 | 4,760 | 5,139 |
+| Setup repair's buffers and rebuilt cells | 3,114 | 2,531 | 2,714 |
+| Hold buffers | 452 | 442 | 618 |
+| Port buffers | 158 | 158 | 158 |
+| Clock trunk, taps and tree | 128 | 143 | 165 |
+| Spare cells | | | 266 |
+| All but taps, fill and decap | 18,502 | 17,837 | 18,762 |
+| Taps / fill and decap, not counted | 7,896 / 166,889 | 7,896 / 166,875 | 7,896 / 167,150 |
 
 Most of the top's extra cells buffer the long nets of the band and the network
 across the 400 um tile. In each cluster the repairs add hold buffers (1,336 in
-A, 1,374 in the grade), setup repair's cells (4,170 and 6,018) and the clock
-tree (612 and 660) to the 20,017 synthesized cells, of which 19,512 and 19,313
-keep their synthesis names.
+A, 1,374 in release 1.1's grade, 1,399 with the spares), setup repair's cells
+(4,170, 6,018 and 6,754) and the clock tree (612, 660 and 661) to the 20,017
+synthesized cells, of which 19,512, 19,313 and 19,107 keep their synthesis
+names; the grade's cluster also holds its 264 spare cells.
 
 ## Spare cells
 
