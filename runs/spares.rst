@@ -407,5 +407,7 @@ and +11.7 ps). The spare inventory of the same run::
 
 The inventory's insertion is the latest arrival of the level's own registers
 in its own timing; the flat clock check gives the tile's (507.0 ps at SS).
-The 900 MHz grade's part of the same run was stopped unfinished at the end of
-the session; ``make release`` has not run.
+The 900 MHz grade's part then ran on the same checkout (``make GRADE=
+signoff-grade``) and passed on ``cluster``, ``tile``, ``cluster_b`` and
+``tile_b`` with every own check, against their recorded figures; ``make
+release`` has not run.

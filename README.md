@@ -38,15 +38,17 @@ proved each change equal to its patched RTL, ran every own check with the
 spare inventory, and ended SIGNOFF PASS on all five of the grade's
 configurations, each recorded with `--record` (`cluster_1g` 28 checks,
 `tile_1g` 29, `cluster_b_1g` 29, `tile_b_1g` 30, `tile_c_1g` 30); the hand-off
-of `a_1g`, `b_1g` and `c_1g` was written. The 900 MHz grade's part of that run
-was stopped unfinished at the end of the session, and `make release` has not
-run on `a7f2812`; both are open (below).
+of `a_1g`, `b_1g` and `c_1g` was written. The 900 MHz grade's part (`make GRADE=
+signoff-grade`) then ran on the same checkout, as `make signoff` does in the
+other order, and ended SIGNOFF PASS on `cluster`, `tile`, `cluster_b` and
+`tile_b` against their recorded figures, with every own check passing: so all
+nine configurations passed one clean `make signoff` of `a7f2812` (147
+minutes). `make release` has not run on it, so release 1.2 stays open.
 
 The 900 MHz grade carries no spare cells and keeps its layouts: with the flow
 of `a7f2812`, revisions A and B at 900 MHz rebuild with final DEF, netlists,
 SPEF and views identical by checksum to release 1.1's build (only the GDS's
-time stamp differs), so their sign-off of release 1.1 and their recorded
-figures stand.
+time stamp differs), and their recorded figures stand.
 
 **Release 1.1** is commit `704c1c7`: release 1.0's 900 MHz grade and the
 1.0 GHz grade of revisions A and B. `make signoff` on its clean checkout (186
@@ -96,21 +98,20 @@ rebuild identical. The 1.0 GHz grade's come from the clean run of `a7f2812`
 C's change and the grade's figures before and after the spares are in
 `runs/spares.rst`.
 
-Closed: the grade's five configurations at SIGNOFF PASS in one clean run,
-with their records renewed; every own check of the grade passing (drop-in,
+Closed: all nine configurations at SIGNOFF PASS in one clean `make signoff`
+of `a7f2812`, the grade's five with their records renewed; every own check of the grade passing (drop-in,
 scan shift through every chain, flat timing and clocks, SLVT share,
 utilization, the cluster's clock tree, reset, the spare inventory on all
 five layouts) with each check's failure demonstration; the four changes of
 the grade (cluster B, tile B1, tile B, tile C) proved equal to their patched
 RTL by the equivalence checker; revision C made with no cell added, removed,
 moved or resized (sign-off's frozen check with base layers); the hand-off of
-`a_1g`, `b_1g` and `c_1g`. `signoff/pending` is empty.
+`a`, `b`, `a_1g`, `b_1g` and `c_1g`. `signoff/pending` is empty.
 
 Open items:
 
-* Release 1.2 is not made: the 900 MHz grade's part of `make signoff` on a
-  clean checkout of `a7f2812` has not completed, and `make release` has not
-  run on it.
+* Release 1.2 is not made: `make release` has not run on the clean build of
+  `a7f2812`.
 * The top carries 266 spare cells, 1.4% of its cells against the plan's
   about 1%: the distance rule needs 14 islands over the band, the column,
   the clock hub and the north clusters' ports, and revision C needed five
