@@ -113,3 +113,24 @@ port-budgets: $(TILE_FLAT_INPUTS)
 	SETUP_UNCERTAINTY=33 $(call tile_flat_env,$(CHECK_TILE_DIR)/final.v,$(TILE_SDC),ss,func) \
 	  $(PNR) scripts/port_budgets.tcl > $(TILE_FLAT_DIR)/port_budgets.log 2>&1 || { tail -5 $(TILE_FLAT_DIR)/port_budgets.log; exit 1; }
 	@grep "^port budgets" $(TILE_FLAT_DIR)/port_budgets.log
+
+# One setup path at SS with its cells' placement, to compare two layouts of a level:
+# make path-trace-tile TO=pin [THROUGH=pin] [TRACE_TILE=folder TRACE_CLUSTER=folder]
+# (the grade's tile and cluster by default). path-trace-cluster takes TRACE_CLUSTER.
+TRACE_TILE ?= $(TILE_DIR)
+TRACE_CLUSTER ?= $(CLUSTER_DIR)
+.PHONY: path-trace-tile path-trace-cluster
+path-trace-tile:
+	LEVEL=tile OUT_DIR=$(TRACE_TILE) SDC=$(TILE_SDC) CORNER_LIBS="$(SS_LIBS) $(TRACE_CLUSTER)/views/cluster_ss.lib" \
+	  MACRO_LEFS="$(MACRO_LEFS) $(TRACE_CLUSTER)/views/cluster.lef" GRADE_SETTINGS=$(TILE_GRADE_SETTINGS) \
+	  ODB=$(TRACE_TILE)/final.odb SPEF=$(TRACE_TILE)/final.spef TO='$(TO)' THROUGH='$(THROUGH)' \
+	  REPORT=$(TRACE_TILE)/reports/path_trace.txt $(PNR) scripts/path_trace.tcl \
+	  > $(TRACE_TILE)/logs/path_trace.log 2>&1 || { tail -5 $(TRACE_TILE)/logs/path_trace.log; exit 1; }
+	@grep "^path trace" $(TRACE_TILE)/logs/path_trace.log
+
+path-trace-cluster:
+	LEVEL=cluster OUT_DIR=$(TRACE_CLUSTER) SDC=$(CLUSTER_SDC) CORNER_LIBS="$(SS_LIBS)" GRADE_SETTINGS=$(CLUSTER_GRADE_SETTINGS) \
+	  ODB=$(TRACE_CLUSTER)/final.odb SPEF=$(TRACE_CLUSTER)/final.spef TO='$(TO)' THROUGH='$(THROUGH)' \
+	  REPORT=$(TRACE_CLUSTER)/reports/path_trace.txt $(PNR) scripts/path_trace.tcl \
+	  > $(TRACE_CLUSTER)/logs/path_trace.log 2>&1 || { tail -5 $(TRACE_CLUSTER)/logs/path_trace.log; exit 1; }
+	@grep "^path trace" $(TRACE_CLUSTER)/logs/path_trace.log

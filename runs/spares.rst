@@ -257,9 +257,63 @@ The tile's setup margin falls from +105.3 to +57.1 ps, on the paths from the
 clusters' result copies into the network (flat +59.3 ps from the north
 clusters, +57.1 ps from the south ones; release 1.1 +103.8 and +91.3 ps).
 Those nets pass the islands in the vertical channel and in the rows by the
-north clusters' ports; the cause was not traced further. The top's spare
+north clusters' ports. The top's spare
 flops are its earliest clock sinks (436.1 ps at SS against a latest register
 at 507.0 ps), which sets the flat skew.
+
+Tracing the tile's setup loss
+-----------------------------
+
+One of the worst paths, ``u_cluster_3/result_out[7]`` into
+``u_network.lanes[14]``, traced on release 1.1's and release 1.2's grade
+layouts by ``make GRADE=1g path-trace-tile`` and ``path-trace-cluster``
+(``scripts/path_trace.tcl``: the router's timer at SS on the flow's own
+extraction, so its slacks differ from sign-off's by a few ps; release 1.1's
+from its build of ``704c1c7`` kept on this machine, release 1.2's from
+``a7f2812``). The slack falls from +220.5 to +58.8 ps (-161.7 ps):
+
+.. list-table:: Path ``u_cluster_3/result_out[7]`` to ``u_network.lanes[14]``, SS
+   :header-rows: 1
+
+   * - Part of the path
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - Launch clock at the cluster's pin
+     - 245.3 ps
+     - 247.7 ps
+     - +2.4 ps
+   * - Cluster clock to ``result_out[7]`` (its view)
+     - 364.5 ps
+     - 387.7 ps
+     - +23.2 ps
+   * - Port to the end of the broadcast buffers
+     - 253.0 ps, 5 cells
+     - 357.3 ps, 9 cells
+     - +104.3 ps
+   * - Lane select logic, 6 gates
+     - 273.4 ps
+     - 302.9 ps
+     - +29.5 ps
+   * - Required time
+     - 1356.8 ps
+     - 1354.5 ps
+     - +2.3 ps
+
+In the cluster, the output register ``result_copy[7]`` is clocked 12.3 ps
+later (216.5 against 228.8 ps, its gated branch of the rebuilt tree) and
+stands 5.4 um farther from its port; the cluster's own slack to the port
+falls from +125.1 to +111.2 ps. At the top, the broadcast net runs down the
+column at x = 205 to 208 um in both. In release 1.1 it turns east at
+(232.6, 86.1) um into two fanout buffers in series (BUFx6f, SLVT). In release
+1.2 it runs on to y = 91.3 um, turns east north of the five islands packed
+around the control registers (centres from 224 to 240 um in x and 71 to 89 um
+in y, on the spot of release 1.1's turn), reaches x = 276 um and comes back
+west, through four fanout buffers in series (BUFx3, LVT). The lane select
+logic sits 5 um farther east. So the loss lies in the top's placement around
+the packed islands and in the repair's buffering of one broadcast net, plus
+23 ps of the cluster's output. No run without the packed islands was made to
+prove the share of each; the islands stay where revision C needs them.
 
 Tile runs
 ---------

@@ -122,7 +122,11 @@ Open items:
   tree builder: as sinks they took the insertion to 256.0 ps against 250
   (design review H1 and H3, `runs/spares.rst`).
 * The grade's tile setup margin fell from +105.3 to +57.1 ps with the spares,
-  on the clusters' result copies into the network; its cause was not traced.
+  on the clusters' result copies into the network. Traced on one path
+  (`runs/spares.rst`, Tracing the tile's setup loss): 104 ps lie in the
+  broadcast net's buffers, which now detour round the five islands packed by
+  the control registers, and 23 ps in the cluster's clock to output; no
+  run without the packed islands was made, and nothing was changed.
   Revision C's tile reads +48.8 ps at SS, its worst path the AXI request
   through the register decode into `breakpoint`.
 * The bench's test `advance_short_reset` fails and stays out of the sign-off
@@ -252,6 +256,7 @@ and grades, and what the chip must provide.
 | `make GRADE=1g grade-checks` | The grade's drop-in check (LEF and pin order equal to A's, and its failure on a moved pin) and the scan shift through its cluster chains |
 | `make path-classes STAGE=6_place` (or `final`) | Worst setup slack at SS by class of path, on each level and flat |
 | `make sram-launch`, `make eco-paths`, `make cell-kinds` | The SRAM inputs' launch registers and hold buffers; revision B's lengthened paths on base and B; cells by kind |
+| `make path-trace-tile TO=pin THROUGH=pin` (and `path-trace-cluster`) | One setup path at SS with each cell's placement, on the level's layout or on another build's (`TRACE_TILE`, `TRACE_CLUSTER`) |
 
 The build writes to `build/`, which you may point at a cache folder with a
 link. The tools the flow needs, their versions and the step each runs are
