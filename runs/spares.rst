@@ -463,5 +463,29 @@ The inventory's insertion is the latest arrival of the level's own registers
 in its own timing; the flat clock check gives the tile's (507.0 ps at SS).
 The 900 MHz grade's part then ran on the same checkout (``make GRADE=
 signoff-grade``) and passed on ``cluster``, ``tile``, ``cluster_b`` and
-``tile_b`` with every own check, against their recorded figures; ``make
-release`` has not run.
+``tile_b`` with every own check, against their recorded figures.
+
+Release bars
+------------
+
+On the same clean build of ``a7f2812``, ``make release PIN_CPUS=0-13`` ran
+the sign-off command's release bars on all nine configurations in 113 minutes
+and ended with exit 0::
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS cluster_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b_1g: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS tile_c_1g: 31 passed; not applicable: antenna, rebuilt, faults
+
+The figures lines equal those of the sign-off run: setup at SS +43.3 / +172.3
+/ +43.3 / +102.6 ps and hold +6.4 / +9.0 / +6.4 / +8.7 ps for ``cluster``,
+``tile``, ``cluster_b`` and ``tile_b``; +37.2 / +57.1 / +37.5 / +56.6 /
++48.8 ps and +4.3 / +11.6 / +4.3 / +11.7 / +11.7 ps for ``cluster_1g``,
+``tile_1g``, ``cluster_b_1g``, ``tile_b_1g`` and ``tile_c_1g``. The record
+check, which the release bars run on each configuration against
+``runs/signoff.csv``, passed on all nine.

@@ -27,23 +27,28 @@ The routed tile of revision A, drawn by `make tile-picture-readme`
 
 ## Status
 
-**Release 1.2 is not made yet.** Commit `a7f2812` holds release 1.2's design:
-spare cells at both levels of the 1.0 GHz grade, the grade's revisions A and
-B closed again on that base, and revision C made on the grade's revision B in
-metal alone, with their flow, constraints, checks and sign-off configurations.
-The commits after it add documents and records only. On a clean checkout of
-`a7f2812`, the grade's part of `make signoff` (`make GRADE=1g signoff-grade`,
-89 minutes, the sign-off command on 14 cores) built the grade's three revisions from RTL to GDS,
-proved each change equal to its patched RTL, ran every own check with the
-spare inventory, and ended SIGNOFF PASS on all five of the grade's
-configurations, each recorded with `--record` (`cluster_1g` 28 checks,
-`tile_1g` 29, `cluster_b_1g` 29, `tile_b_1g` 30, `tile_c_1g` 30); the hand-off
-of `a_1g`, `b_1g` and `c_1g` was written. The 900 MHz grade's part (`make GRADE=
-signoff-grade`) then ran on the same checkout, as `make signoff` does in the
-other order, and ended SIGNOFF PASS on `cluster`, `tile`, `cluster_b` and
-`tile_b` against their recorded figures, with every own check passing: so all
-nine configurations passed one clean `make signoff` of `a7f2812` (147
-minutes). `make release` has not run on it, so release 1.2 stays open.
+**Release 1.2** is commit `a7f2812`: spare cells at both levels of the
+1.0 GHz grade, the grade's revisions A and B closed again on that base, and
+revision C made on the grade's revision B in metal alone, with their flow,
+constraints, checks and sign-off configurations. The commits after it add
+documents, records and a diagnostic target (`path-trace`) only. On a clean
+checkout of `a7f2812`, the grade's part of `make signoff` (`make GRADE=1g
+signoff-grade`, 89 minutes, the sign-off command on 14 cores) built the
+grade's three revisions from RTL to GDS, proved each change equal to its
+patched RTL, ran every own check with the spare inventory, and ended SIGNOFF
+PASS on all five of the grade's configurations, each recorded with
+`--record` (`cluster_1g` 28 checks, `tile_1g` 29, `cluster_b_1g` 29,
+`tile_b_1g` 30, `tile_c_1g` 30); the hand-off of `a_1g`, `b_1g` and `c_1g`
+was written. The 900 MHz grade's part (`make GRADE= signoff-grade`) then ran
+on the same checkout, as `make signoff` does in the other order, and ended
+SIGNOFF PASS on `cluster`, `tile`, `cluster_b` and `tile_b` against their
+recorded figures, with every own check passing: so all nine configurations
+passed one clean `make signoff` of `a7f2812` (147 minutes). `make release`
+then ran the release bars on the same build and ended SIGNOFF PASS on all
+nine (113 minutes; `cluster` 29, `tile` 30, `cluster_b` 30, `tile_b` 31,
+`cluster_1g` 29, `tile_1g` 30, `cluster_b_1g` 30, `tile_b_1g` 31, `tile_c_1g`
+31 checks), each with the record check against `runs/signoff.csv`
+(`runs/runs.csv`, rows `clean_signoff_5` and `release_1_2`).
 
 The 900 MHz grade carries no spare cells and keeps its layouts: with the flow
 of `a7f2812`, revisions A and B at 900 MHz rebuild with final DEF, netlists,
@@ -63,8 +68,8 @@ at commit `3e8c6f1`; revision B's and C's RTL, model and bench are patches in
 | Throughput | 64 LUT4 evaluations per cycle | 64 | 64 | 64 | 64 | 64 | bench `workload` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | sign-off mutants |
 | Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | 97.8% / 97.3% | 97.4% / 96.8% | 97.8% / 97.3% | 97.8% / 97.4% | sign-off coverage |
-| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | +43.3 / +173.8 / +244.8 ps | +37.2 / +118.6 / +154.9 ps | +37.1 / +115.9 / +157.4 ps | B's cluster | cluster sign-off |
-| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | +31.0 / +17.1 / +6.4 ps | +15.5 / +13.3 / +4.3 ps | +29.2 / +18.4 / +5.7 ps | B's cluster | cluster sign-off |
+| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | +43.3 / +173.8 / +244.8 ps | +37.2 / +118.6 / +154.9 ps | +37.5 / +118.5 / +154.6 ps | B's cluster | cluster sign-off |
+| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | +31.0 / +17.1 / +6.4 ps | +15.5 / +13.3 / +4.3 ps | +16.0 / +13.4 / +4.3 ps | B's cluster | cluster sign-off |
 | Cluster cells, synthesized / routed | 44,000 | 20,017 / 25,918 | 20,048 / 25,927 | 20,017 / 28,502 | 20,135 / 28,511 | B's cluster | cluster sign-off |
 | Cluster utilization, routed | 60% (own) | 54.0% | 54.1% | 56.5% | 56.5% | B's cluster | own check |
 | Cluster clock insertion, SS / TT / FF | 250 ps inside (own) | 246.0 / 192.1 / 164.2 ps | the same | 241.3 / 189.5 / 163.4 ps | the same | B's cluster | own check |
@@ -84,10 +89,10 @@ at commit `3e8c6f1`; revision B's and C's RTL, model and bench are patches in
 | SLVT share, cluster / tile top | 35% | 4.4% / 6.0% | 4.4% / 6.1% | 25.5% / 7.9% | 25.4% / 7.9% | 25.4% / 7.9% | own checks |
 | Spare cells, cluster / top | about 1% (own) | none | none | 264 / 266 | 264 / 266 | 264 / 266, 37 of the top's used | spare inventory |
 | Farthest placed cell from an island, cluster / top | about 50 um (own) | | | 24.7 / 52.6 um | 24.7 / 52.6 um | 24.7 / 52.6 um | spare inventory |
-| Cells added or moved by the changes | 2% of each level | | tile 285 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) | | tile 266 added, 33 removed, 0 moved (2% of the grade's base is 356); cluster 10 added, 0 moved (552) | sign-off frozen, goals |
+| Cells added or moved by the changes | 2% of each level | | tile 285 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) | | tile 274 added, 34 removed, 0 moved (at most 356, 2% of release 1.1's grade base); cluster 9 added, 0 moved (at most 552) | tile 0 added, removed, resized or moved (goals 0), 88 nets rerouted | sign-off frozen, goals |
 | Power, cluster / tile (TT, workload) | none | 54.3 / 251.7 mW | 54.3 / 251.7 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | sign-off power |
 | DRC and LVS, both levels | clean | clean; DRC on the deck's windows (cluster 48 of 240, tile 337 of 1,681) | the same | the same | the same | the same | sign-off |
-| Outline, pins, macros, chain order | A's | | the same | equal to A's | the same | own drop-in check, sign-off frozen |
+| Outline, pins, macros, chain order | A's | | the same | equal to A's | the same | the same, base layers too | own drop-in check, sign-off frozen |
 | Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | the same | the same | the same | the same | tile floorplan check |
 
 Figures of the 900 MHz grade's revision A come from release 1.0's clean run
@@ -99,7 +104,8 @@ C's change and the grade's figures before and after the spares are in
 `runs/spares.rst`.
 
 Closed: all nine configurations at SIGNOFF PASS in one clean `make signoff`
-of `a7f2812`, the grade's five with their records renewed; every own check of the grade passing (drop-in,
+of `a7f2812`, the grade's five with their records renewed, and under the
+release bars of `make release` on the same build; every own check of the grade passing (drop-in,
 scan shift through every chain, flat timing and clocks, SLVT share,
 utilization, the cluster's clock tree, reset, the spare inventory on all
 five layouts) with each check's failure demonstration; the four changes of
@@ -110,8 +116,6 @@ moved or resized (sign-off's frozen check with base layers); the hand-off of
 
 Open items:
 
-* Release 1.2 is not made: `make release` has not run on the clean build of
-  `a7f2812`.
 * The top carries 266 spare cells, 1.4% of its cells against the plan's
   about 1%: the distance rule needs 14 islands over the band, the column,
   the clock hub and the north clusters' ports, and revision C needed five
