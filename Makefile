@@ -26,6 +26,7 @@ include flow/cluster.mk
 include flow/checks.mk
 include flow/revision_b.mk
 include flow/revision_c.mk
+include flow/revision_d.mk
 include flow/grade.mk
 include flow/spares.mk
 

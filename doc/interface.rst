@@ -12,13 +12,16 @@ This document gives everything that is visible at the tile's ports and in its
 registers. It is written so that a testbench can be built from it alone. All
 times are in rising edges of ``clk`` unless stated otherwise.
 
-It covers three revisions. Revision A is the base tile. Revision B adds a
+It covers four revisions. Revision A is the base tile. Revision B adds a
 breakpoint that stops the tile in the middle of an emulated cycle, and a sticky
 flag that records the stop. It is described in `Revision B`_, and wherever the
 rest of this document differs in revision B, the text says so. Revision C adds
 single stepping to revision B and is made only in the 1.0 GHz speed grade. It
 is described in `Revision C`_. What this document says of revision B holds for
-revision C as well, except where that section says otherwise.
+revision C as well, except where that section says otherwise. Revision D
+defines every access that meets a short core reset and is made on revision C
+in the same grade. It is described in `Revision D`_, which also gives the
+erratum of revisions A, B and C.
 
 Ports
 -----
@@ -495,7 +498,7 @@ Registers
      - RO
      - see fields
      - [7:0] ``PROCESSORS``; [15:8] clusters (4); [23:16] version (1 in
-       revision A, 2 in revision B, 3 in revision C); [31:24] 0
+       revision A, 2 in revision B, 3 in revision C, 4 in revision D); [31:24] 0
    * - ``0x04``
      - ``CONTROL``
      - RW
@@ -890,6 +893,124 @@ the same write.
    * - ``rst_axi_n`` alone during single stepping
      - The core side is not disturbed. A stopped tile stays stopped, and
        ``STEP`` goes on following the stop.
+
+Revision D
+----------
+
+Revision D defines every access that meets a core reset, however short the
+``rst_n`` pulse. It is made only in the 1.0 GHz grade, as a metal-only change
+on that grade's revision C that uses the spare cells placed for it. In every
+other respect it is revision C, except ``ID``, which reads version 4.
+Revisions A, B and C keep the behaviour given in `Erratum of revisions A, B
+and C`_; the 900 MHz grade carries no spare cells and has no revision D.
+
+Reset edges
+~~~~~~~~~~~
+
+Let ``X`` be the first edge at which the core's reset synchronizer samples
+``rst_n`` low, and ``R`` the first at which it samples it high again, so that
+the pulse lasts ``N = R - X`` core cycles (1 or more). The staging of the core
+reset sets these edges:
+
+.. list-table:: Core reset staging
+   :header-rows: 1
+
+   * - Edges
+     - What happens
+   * - ``X``
+     - The first synchronizer flop samples ``rst_n`` low. Nothing else can
+       see the reset yet, since only the second flop reads the first.
+   * - ``X + 1`` to ``R + 1``
+     - The synchronized reset is high (it falls at ``R + 1``).
+   * - ``X + 4`` to ``R + 3``
+     - The core registers of the top and of all four clusters, and the
+       access engine, are reset.
+   * - ``X + 2`` to ``R + 3``
+     - A core reset is on its way: the slave accepts no access at these
+       edges, and an idle access engine holds a request without acting on
+       it.
+   * - ``R + 4``
+     - The first edge at which the core works normally.
+
+``axi_clk`` rises at every other core edge, so two phases meet a core reset:
+in phase 0, ``X`` is an ``axi_clk`` edge (the slave can accept at ``X - 2``,
+``X``, ``X + 2`` and so on); in phase 1, ``X + 1`` is one (``X - 1``,
+``X + 1``, ``X + 3`` and so on). A ``rst_n`` pulse of either width can meet
+either phase.
+
+Accesses by acceptance edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The acceptance edge of an access is the ``axi_clk`` edge at which the slave
+takes the address (``axi_awready`` and ``axi_wready``, or ``axi_arready``,
+are high in the cycle after it). An access presented while a reset is on its
+way waits, with its valid signals high, for the first acceptance edge that
+the table allows.
+
+.. list-table:: Access outcomes in revision D
+   :header-rows: 1
+
+   * - Acceptance edge
+     - Outcome
+   * - At or before ``X``, answered by the access engine at or before
+       ``X + 1``
+     - OKAY, and the state from before the reset: a read returns it, a write
+       lands before the reset and is then undone by it (where the reset
+       resets that register). Every register access accepted at or before
+       ``X`` is answered by ``X + 1``, since the engine answers it at the edge
+       after acceptance.
+   * - At or before ``X``, answered later (a window access)
+     - SLVERR; a read returns 0. A window write may or may not have landed,
+       as for any access that meets a core reset.
+   * - ``X + 1`` (phase 1 only), with ``N`` = 1, so that the edge is ``R``
+     - Performed after the core reset has reached every register that it
+       resets: the engine serves it at ``R + 4``. A read returns the reset state
+       with OKAY; a write takes effect at ``R + 4``. The response is valid
+       from the ``axi_clk`` edge ``R + 6``, four core cycles later than
+       without the reset.
+   * - ``X + 1`` (phase 1 only), with ``N`` of 2 or more
+     - SLVERR at the ``axi_clk`` edge ``X + 5``; a read returns 0. The access
+       changes nothing: the engine never acts on it.
+   * - ``X + 2`` to ``R + 3``
+     - None: the slave accepts nothing at these edges.
+   * - ``R + 4`` or later
+     - Normal.
+
+An access accepted after ``X`` and before ``R`` therefore completes with
+SLVERR and changes nothing, and one accepted at or after ``R`` is performed
+after the reset, as the general rule of `AXI4-Lite access while a reset is
+active`_ requires: a ``CONTROL`` write that sets ``run`` cannot be carried
+across a core reset of any length. A pulse of ``rst_axi_n`` at the same time
+adds the AXI reset's own rules: no access is accepted and no response is
+given while the slave is in reset.
+
+Erratum of revisions A, B and C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revisions A, B and C, the slave sees a core reset only when the engine's
+own reset arrives: it accepts no access at the edges ``X + 4`` to ``R + 3``,
+but it can accept one at ``X + 1`` to ``X + 3``, and the access engine serves
+an access accepted at ``X + 1`` or ``X + 2`` at once, before the reset has
+reached the registers. So:
+
+* A register read accepted at ``R`` or later but before ``X + 3`` (a pulse of
+  one or two core cycles) returns the state from before the reset with OKAY,
+  and a write lands before the reset and is undone by it. An access accepted
+  at ``X + 3`` completes with SLVERR.
+  These accesses behave as documented if ``rst_n`` is held low for at least 4
+  core cycles (``N`` of 4 or more, so that the slave accepts nothing before
+  ``R + 4``), or if no access is presented until edge ``R + 2`` has passed
+  (its acceptance edge is then ``R + 4`` or later).
+* An access accepted at or before ``X + 3`` whose response comes after ``X``
+  can complete with OKAY and the state from before the reset, or with SLVERR,
+  whatever the pulse's length, and a write in it may be undone by the reset.
+  Treat as void any response to an access in flight within two ``axi_clk``
+  cycles of ``rst_n`` falling, that is, accepted at ``X + 3`` or earlier and
+  not answered by ``X``.
+
+Revision C's bench shows both parts in its runs of the revision D sweep,
+which list the cases that revision C fails (the listed miss
+``advance_short_reset`` among them).
 
 Cluster ports
 -------------
