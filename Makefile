@@ -29,6 +29,7 @@ include flow/revision_c.mk
 include flow/revision_d.mk
 include flow/grade.mk
 include flow/spares.mk
+include flow/release_checks.mk
 
 .PHONY: all
 all: cluster-placed
@@ -80,14 +81,17 @@ SIGNOFF_STEPS := \
   "$(call signoff_run,tile$(GRADE_TAG))" \
   "$(MAKE) tile-b" \
   $(if $(GRADE),"$(MAKE) tile-c frozen-except-check") \
+  "$(MAKE) release-checksums release-checksums-bad" \
+  $(if $(GRADE),"$(MAKE) tile-d") \
   "$(MAKE) eco-equivalence loop-paths" \
   "$(MAKE) b-own-checks" \
-  $(if $(GRADE),"$(MAKE) c-own-checks spare-inventory spare-inventory-bad CHECK_B=1 CHECK_C=1") \
+  $(if $(GRADE),"$(MAKE) c-own-checks d-own-checks spare-inventory spare-inventory-bad CHECK_B=1 CHECK_C=1 CHECK_D=1") \
   "$(call signoff_run,cluster_b$(GRADE_TAG))" \
   "$(call signoff_run,tile_b$(GRADE_TAG))" \
   $(if $(GRADE),"$(call signoff_run,tile_c$(GRADE_TAG))") \
+  $(if $(GRADE),"$(call signoff_run,tile_d$(GRADE_TAG))") \
   "$(MAKE) handoff-grade" \
-  $(if $(GRADE),"$(MAKE) handoff-c")
+  $(if $(GRADE),"$(MAKE) handoff-c handoff-d")
 
 # Both grades, the released 900 MHz one first
 .PHONY: signoff signoff-grade
@@ -105,8 +109,8 @@ signoff-grade:
 	done; \
 	exit $$failed
 
-# The release bars on all nine configurations, after a whole sign-off has passed
-RELEASE_CONFIGS := cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g tile_b_1g tile_c_1g
+# The release bars on all ten configurations, after a whole sign-off has passed
+RELEASE_CONFIGS := cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g tile_b_1g tile_c_1g tile_d_1g
 
 .PHONY: release
 release:

@@ -15,8 +15,8 @@ document. This document is the implementation plan: structure, sizes, clocks,
 floorplan and budgets. The design review table records the faults that were
 found in the plan and the test or run that covers each. Everything up to
 `ECO readiness`_ describes revision A, which revision B keeps except where
-`Revision B`_ says otherwise. Revision C, made only in the 1.0 GHz grade, is
-described in `Revision C`_.
+`Revision B`_ says otherwise. Revisions C and D, made only in the 1.0 GHz
+grade, are described in `Revision C`_ and `Revision D`_.
 
 Structure
 ---------
@@ -808,3 +808,69 @@ The bench's ``advance_*`` tests cover the function against the reference
 model. They run in the groups of revision C's bench list, beside revision B's
 tests, which pass unchanged but for ``stop_review``, where a write of all ones
 to ``BREAKPOINT`` now also sets ``ADVANCE``.
+
+Revision D
+----------
+
+Revision D defines every access that meets a core reset, however short. In
+revisions A to C the slave and the access engine see a core reset only when
+the staged ``core_reset`` arrives, three edges after the synchronizer first
+samples ``rst_n`` low, so the engine can serve an access presented as the pin
+rises before the reset has reached the registers, and answer it with the
+state from before the reset. The tile interface document gives the outcome of
+an access at every acceptance edge, and the erratum of the earlier revisions,
+in its section Revision D. ``ID`` reads version 4.
+
+Revision D is made only in the 1.0 GHz grade, as a metal-only change on the
+grade's routed revision C, from the spare cells that release 1.2 placed. The
+base is not rebuilt for it: the islands stand where release 1.2 put them, and
+revisions A, B and C of both grades rebuild with netlists, DEF and SPEF equal
+by checksum to release 1.2's (``runs/release_1_2.sha256``, compared by ``make
+release-checksums``). Its RTL, model and bench changes are a fourth patch in
+``eco/eco4``, applied after revision C's by ``make rev-d-sources``.
+
+.. list-table:: Registers added in revision D
+   :header-rows: 1
+
+   * - Register
+     - Module
+     - Flops
+     - Purpose
+   * - ``reset_late``
+     - ``core_access``
+     - 1
+     - The cluster or core stage of the reset, one edge ahead
+       (``synchronized_reset | cluster_reset``).
+   * - ``blocked_late``
+     - ``core_access``
+     - 1
+     - Aborted or the cluster or core stage, one edge ahead, so that the
+       request decode reads them straight from a register.
+   * - ``answer_void``
+     - ``core_access``
+     - 1
+     - Whether the engine's answer was formed while a reset was on its way.
+
+The gates that change are these:
+
+* A reset is on its way while ``synchronized_reset | reset_late`` holds (the
+  edges from ``X + 1`` to ``R + 2``). Nothing reads the first synchronizer
+  flop, which may go metastable.
+* The slave accepts no access while a reset is on its way, where it looked at
+  ``core_reset`` alone before. Its ``complete`` term is unchanged, so an
+  access in flight ends with SLVERR when the slave samples ``core_reset``.
+* An idle engine is held in reset while a reset is on its way, and its
+  request decode reads ``blocked_late | synchronized_reset`` in place of
+  ``aborted``: a request accepted at ``X + 1`` is neither served nor failed
+  until the reset has passed. The engine's own reset no longer sets
+  ``aborted`` while it holds such a request, so a request accepted at ``R``
+  is served when the reset ends.
+* ``answer_void`` takes the reset-on-its-way state at every edge at which the
+  engine is not answering, and holds it while it answers. The slave takes an
+  answer formed with a reset on its way as SLVERR with read data 0.
+* ``ID`` reads version 4: bits 16 and 17 return to the nets that revision B
+  reads, and bit 18 is set on an ``ID`` read.
+
+The spare flops are clocked by the ungated core clock root and stay links of
+their scan chains, so scan shift is as before. The change, the spares that it
+uses and the paths it touches are recorded in ``runs/spares.rst``.

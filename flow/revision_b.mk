@@ -214,12 +214,12 @@ define handoff_revision
 	@echo "handoff: $(1) has $$(ls $(1) | wc -l) files"
 endef
 
-# Both grades' hand-off: build/handoff/a and b at 900 MHz, a_1g, b_1g and c_1g at 1.0 GHz
+# Both grades' hand-off: build/handoff/a and b at 900 MHz, a_1g, b_1g, c_1g and d_1g at 1.0 GHz
 .PHONY: handoff handoff-grade
 handoff:
 	$(MAKE) GRADE= handoff-grade
 	$(MAKE) GRADE=1g handoff-grade
-	$(MAKE) GRADE=1g handoff-c
+	$(MAKE) GRADE=1g handoff-c handoff-d
 
 handoff-grade: tile-b-cluster-views
 	$(MAKE) cluster-routed cluster-views tile-routed tile-views tile-b

@@ -72,16 +72,19 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
    output logic [1:0]                   response,
    output logic [31:0]                  read_data,
    output logic                         register_access,
-@@ -47,6 +51,8 @@
+@@ -47,6 +51,11 @@
    state_t      state;
    state_t      next_state;
    logic        aborted;
++  logic        aborted_next;
++  logic        reset_late_n;
++  logic        blocked_late_n;
 +  logic        hold;
 +  logic        blocked;
    logic        register_hit;
    logic        schedule_hit;
    logic        instruction_hit;
-@@ -68,7 +74,16 @@
+@@ -68,7 +77,18 @@
  
    assign idle = state == IDLE;
    assign acknowledge = state == RESPOND;
@@ -91,15 +94,17 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
 +  // which the second synchronizer flop has seen rst_n low until the engine's
 +  // own reset ends. An idle engine then holds a request without acting on it,
 +  // so that a request accepted as rst_n rises is served after the reset has
-+  // reached the registers, and the slave accepts nothing.
-+  assign reset_pending = synchronized_reset | cluster_reset | reset;
++  // reached the registers, and the slave accepts nothing. The cluster and core
++  // stages, and aborted with them, are kept a cycle ahead in registers of
++  // their own, so that the request decode reads them straight from a register.
++  assign reset_pending = synchronized_reset | ~reset_late_n;
 +  assign hold = reset_pending & (state == IDLE);
-+  assign blocked = aborted | reset_pending;
++  assign blocked = ~blocked_late_n | synchronized_reset;
 +  assign register_access = (state == IDLE) & request & ~blocked & register_hit;
    assign window_read = state == SCHEDULE_READ;
    assign window_write = state == SCHEDULE_WRITE;
  
-@@ -81,7 +96,7 @@
+@@ -81,7 +101,7 @@
      finish_data = '0;
      case (state)
        IDLE: begin
@@ -108,7 +113,7 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
            finish = 1'b1;
            finish_response = SLVERR;
          end else if (request && register_hit) begin
-@@ -138,21 +153,32 @@
+@@ -138,19 +158,38 @@
  
    // Advance the engine
    always_ff @(posedge clk) begin
@@ -121,30 +126,39 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
  
 -  // Fail a request that was already waiting when the core left reset.
 -  // The AXI slave can miss a short core reset, so the engine answers it.
+-  always_ff @(posedge clk) begin
+-    if (reset)
+-      aborted <= 1'b1;
 +  // Fail a request that the engine was serving when its reset came. The AXI
 +  // slave can miss a short core reset, so the engine answers it. A request
 +  // held while idle is not failed: the slave ends it on a longer reset.
-   always_ff @(posedge clk) begin
--    if (reset)
++  always_comb begin
 +    if (hold)
-+      aborted <= 1'b0;
++      aborted_next = 1'b0;
 +    else if (reset)
-       aborted <= 1'b1;
++      aborted_next = 1'b1;
      else if (!request)
-       aborted <= 1'b0;
-   end
- 
+-      aborted <= 1'b0;
++      aborted_next = 1'b0;
++    else
++      aborted_next = aborted;
++  end
++
++  always_ff @(posedge clk) begin
++    aborted <= aborted_next;
++    reset_late_n <= ~(synchronized_reset | cluster_reset);
++    blocked_late_n <= ~(aborted_next | synchronized_reset | cluster_reset);
++  end
++
 +  // Mark an answer formed while a core reset was on its way, which the slave
 +  // turns into SLVERR: only an answer formed by the edge after rst_n is first
 +  // sampled low stands
 +  always_ff @(posedge clk) begin
 +    if (!acknowledge)
 +      answer_void <= reset_pending;
-+  end
-+
+   end
+ 
    // Hold the window command for the SRAM that serves it
-   clock_gate u_command_gate (
-     .clk         (clk),
 diff -ru a/rtl/tile.sv b/rtl/tile.sv
 --- a/rtl/tile.sv
 +++ b/rtl/tile.sv

@@ -133,7 +133,8 @@ proc spare_net_centre {net} {
 
 # Apply the change.
 #   signals  name -> rule, for the existing nets the change reads
-#   gates    {name kind {pin signal ...} output_signal} in order; kind is a spare kind
+#   gates    {name kind {pin signal ...} output_signal ?instance?} in order; kind is a spare
+#            kind, and the spare is taken nearest the instance where one is named
 #   loads    {instance pin signal}: base pins that the change moves onto one of its signals
 # Returns the nets whose pins changed.
 proc spare_change_apply {signals gates loads} {
@@ -159,10 +160,15 @@ proc spare_change_apply {signals gates loads} {
   # Take a spare of each gate's kind, the nearest to the base pins it will drive, or else to
   # the cells it will join
   foreach gate $gates {
-    lassign $gate name kind pins output
+    lassign $gate name kind pins output near
     set xs {}
     set ys {}
-    foreach load $loads {
+    if {$near ne ""} {
+      lassign [[spare_instance $near] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach load [expr {$near eq "" ? $loads : {}}] {
       lassign $load inst_name pin signal
       if {$signal eq $output} {
         lassign [[spare_instance $inst_name] getLocation] x y
