@@ -86,7 +86,7 @@ D_CHANGE_GROUPS = accept {u_axi_slave.request_address*/D u_axi_slave.axi_*ready*
   response {u_axi_slave.axi_rdata*/D u_axi_slave.response*/D} \
   engine {u_core_access.state*/D u_core_access.aborted*/D} \
   registers {u_control_registers.breakpoint*/D u_control_registers.run*/D u_control_registers.stop_flag*/D} \
-  "read data" {u_core_access.read_data*/D} $(if $(1),"spare flops" {$(1)})
+  "read data" {u_core_access.read_data*/D} $(if $(1),"spare flops" {'"$(1)"'})
 d_change_paths = LEVEL=tile OUT_DIR=$(1) SDC=$(TILE_SDC) CORNER_LIBS="$($(3)_LIBS) $(CLUSTER_B_DIR)/views/cluster_$(4).lib" \
   MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" GRADE_SETTINGS=$(TILE_GRADE_SETTINGS) \
   ODB=$(1)/final.odb SPEF=$(1)/final.spef CHECK=$(5) GROUPS='$(call D_CHANGE_GROUPS,$(2))' \
