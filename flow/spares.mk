@@ -31,7 +31,8 @@ spare_check = mkdir -p $(1)/own_checks; echo "spares: $(1)"; \
   || { tail -5 $(1)/own_checks/spares.log; echo "spares $(notdir $(1)): FAIL, no verdict in $(1)/own_checks/spares.log"; failed=1; };
 
 # The grade's cluster and tile. CHECK_B=1 adds revision B's, CHECK_C=1 revision C's tile, whose
-# spares used since revision B's tile are reported, and CHECK_D=1 revision D's, against C's.
+# spares used since revision B's tile are reported, and CHECK_D=1 revision D's, whose spares
+# used by revisions C and D together are reported.
 # The layouts are read as they stand, so build them first: the check fails on a missing file.
 .PHONY: spare-inventory spare-inventory-bad
 spare-inventory:
@@ -42,7 +43,7 @@ spare-inventory:
 	$(if $(CHECK_B),$(call spare_check,$(CLUSTER_B_DIR),$(call spare_cluster_env,$(CLUSTER_B_DIR),$(CLUSTER_B_DIR)/final.def))) \
 	$(if $(CHECK_B),$(call spare_check,$(TILE_B_DIR),$(call spare_tile_env,$(TILE_B_DIR),$(CLUSTER_B_DIR),))) \
 	$(if $(CHECK_C),$(call spare_check,$(TILE_C_DIR),$(call spare_tile_env,$(TILE_C_DIR),$(CLUSTER_B_DIR),$(TILE_B_DIR)/final.def))) \
-	$(if $(CHECK_D),$(call spare_check,$(TILE_D_DIR),$(call spare_tile_env,$(TILE_D_DIR),$(CLUSTER_B_DIR),$(TILE_C_DIR)/final.def))) \
+	$(if $(CHECK_D),$(call spare_check,$(TILE_D_DIR),$(call spare_tile_env,$(TILE_D_DIR),$(CLUSTER_B_DIR),$(TILE_B_DIR)/final.def))) \
 	exit $$failed
 
 # Damaged copies of the grade's routed cluster, which the check must fail, each naming its
