@@ -85,7 +85,7 @@ SIGNOFF_STEPS := \
   $(if $(GRADE),"$(MAKE) tile-d") \
   "$(MAKE) eco-equivalence loop-paths" \
   "$(MAKE) b-own-checks" \
-  $(if $(GRADE),"$(MAKE) c-own-checks d-own-checks spare-inventory spare-inventory-bad CHECK_B=1 CHECK_C=1 CHECK_D=1") \
+  $(if $(GRADE),"$(MAKE) c-own-checks d-own-checks c-reset-misses c-reset-misses-bad spare-inventory spare-inventory-bad CHECK_B=1 CHECK_C=1 CHECK_D=1") \
   "$(call signoff_run,cluster_b$(GRADE_TAG))" \
   "$(call signoff_run,tile_b$(GRADE_TAG))" \
   $(if $(GRADE),"$(call signoff_run,tile_c$(GRADE_TAG))") \

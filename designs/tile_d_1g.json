@@ -60,14 +60,15 @@
       "+test=load+phase+advance_fields",
       "+test=stop_review+wrap+advance_cycle",
       "+test=runstop+advance_last",
-      "+test=axireset+random+advance_reset +seed=1",
-      "+test=stop_meet+corereset+advance_meet",
+      "+test=axireset+random+advance_reset+reset_sweep_axi +seed=1",
+      "+test=stop_meet+corereset+advance_meet+reset_sweep",
       "+test=stop_window+window+advance_set",
       "+test=stacks+advance_early",
       "+test=stackcells",
       "+test=random+advance_clear +seed=2",
       "+test=stop_phase+stop_flag",
-      "+test=stop_stacks"
+      "+test=stop_stacks",
+      "+test=reset_sweep_advance+advance_short_reset"
     ]
   },
   "spec": "doc/interface.rst",

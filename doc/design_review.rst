@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. A second reading of the plan added
 cases R1 to R4, the review of revision B's plan added cases E1 to E8, and the
-review of the 1.0 GHz grade's plan added cases G1 to G4, and the review of the
-spare cells and revision C added cases H1 to H6. Each
+review of the 1.0 GHz grade's plan added cases G1 to G4, the review of the
+spare cells and revision C added cases H1 to H6, and the review of revision D
+added cases J1 to J5. Each
 row gives the failing case, its severity, the fix (or the reason for none) and
 the test or run that covers it. Bench runs are named as ``+test=NAME`` of the
 tile testbench; the ``stop_*`` tests are revision B's, run in the groups that
@@ -337,3 +338,61 @@ revision B's bench list gives them.
      - Islands also stand by the clock hub in the vertical channel and in the
        rows by the north clusters' ports.
      - The spare inventory's distance report
+   * - J1
+     - The one named test of a short core reset (a one-cycle pulse at the
+       ``axi_clk`` phase at which the slave never samples ``core_reset``)
+       passes a fix in the engine alone; at the other phase, or for a pulse of
+       two cycles or more, the slave's ``complete`` ends the access with
+       SLVERR.
+     - Serious
+     - The slave's terms are part of the change. Its ``accepting`` term
+       takes nothing while a reset is on its way (the edges ``X + 2`` to
+       ``R + 3``), so the only acceptance inside the window is at ``X + 1``,
+       and its completion takes the engine's answer only if that answer was
+       not formed with a reset on its way. Its ``complete`` term still ends an
+       access that meets ``core_reset`` with SLVERR: with acceptance limited
+       so, it can meet only accesses accepted before ``R``, and an access
+       accepted at ``R`` (a one-cycle pulse, at the phase that never samples
+       ``core_reset``) is held by the engine until the reset has passed.
+     - Revision D's bench sweep (pulses of 1 to 4 cycles and a long one, both
+       phases, reads and writes, response and value); the equivalence proof
+       of ``tile_d_1g``
+   * - J2
+     - A write accepted in the synchronizer's blind window (``X + 1``) is held
+       through a reset of any length and performed after it, starting the
+       tile with ``run`` documented as 0.
+     - Serious
+     - An access accepted after ``X`` and before ``R`` completes with SLVERR
+       and changes nothing: the engine never acts on it, and the slave ends it
+       when it samples ``core_reset``. Only an access accepted at ``R`` is
+       served after the reset.
+     - The sweep's writes at every edge from ``X - 1`` to ``R + 4`` under the
+       long pulse, with the model's write rule by acceptance edge
+   * - J3
+     - A boundary at ``X`` is one edge earlier than any allowed logic can see:
+       a read accepted at ``X`` is answered at ``X + 1`` with the old value.
+     - Serious
+     - An access accepted at or before ``X`` completes with OKAY and the state
+       from before the reset if the engine answers it by ``X + 1``, and with
+       SLVERR if later (an answer formed while a reset is on its way is void).
+       Nothing reads the first synchronizer flop.
+     - The sweep's accesses at ``X - 1`` and ``X``, with the bench's read
+       check accepting the state from before the reset there
+   * - J4
+     - The erratum of revisions A, B and C cannot be a pulse width alone: a
+       3-cycle pulse gives SLVERR at ``X + 3``, and any width gives OKAY and
+       the old state at ``X + 1``.
+     - Minor
+     - The interface document's erratum asks for ``rst_n`` low for at least 4
+       core cycles or no access until edge ``R + 2``, and voids any response to
+       an access in flight within two ``axi_clk`` cycles of ``rst_n`` falling.
+     - The erratum (tile interface, Revision D); revision C's listed misses
+       in the sweep
+   * - J5
+     - Revision C's bench checks ``ID`` version 3 and has no rule for
+       revision D.
+     - Minor
+     - Revision D has its own model and bench patches in ``eco/eco4``,
+       applied after revision C's, with ``ID`` version 4, the write rule of J2
+       and the sweep of J1.
+     - Revision D's bench list in sign-off (``designs/tile_d_1g.json``)

@@ -589,6 +589,7 @@ No access is accepted while the AXI slave or the core is in reset:
 ``axi_bvalid`` and ``axi_rvalid`` are low during the AXI reset. An access
 accepted before ``rst_n`` falls, whose response is not yet given, completes
 with SLVERR. A window write in that access may or may not have landed.
+Revision D gives the exact edges, in its section.
 
 After ``rst_axi_n`` alone, the access that was in progress, if any, may or may
 not have taken effect, and its response is never given; the master is
@@ -964,10 +965,11 @@ the table allows.
        as for any access that meets a core reset.
    * - ``X + 1`` (phase 1 only), with ``N`` = 1, so that the edge is ``R``
      - Performed after the core reset has reached every register that it
-       resets: the engine serves it at ``R + 4``. A read returns the reset state
-       with OKAY; a write takes effect at ``R + 4``. The response is valid
-       from the ``axi_clk`` edge ``R + 6``, four core cycles later than
-       without the reset.
+       resets. A register read returns the reset state with OKAY, and a
+       register write loads its register at edge ``R + 4``; the response is
+       valid from the ``axi_clk`` edge ``R + 6``, four core cycles later than
+       without the reset. A window access starts at ``R + 4`` and answers as
+       long after that as it would without the reset.
    * - ``X + 1`` (phase 1 only), with ``N`` of 2 or more
      - SLVERR at the ``axi_clk`` edge ``X + 5``; a read returns 0. The access
        changes nothing: the engine never acts on it.
@@ -976,8 +978,9 @@ the table allows.
    * - ``R + 4`` or later
      - Normal.
 
-An access accepted after ``X`` and before ``R`` therefore completes with
-SLVERR and changes nothing, and one accepted at or after ``R`` is performed
+An access answered by ``X + 1`` counts as answered before the reset, so the
+general rule's SLVERR applies from ``X + 2``. An access accepted after ``X``
+and before ``R`` therefore completes with SLVERR and changes nothing, and one accepted at or after ``R`` is performed
 after the reset, as the general rule of `AXI4-Lite access while a reset is
 active`_ requires: a ``CONTROL`` write that sets ``run`` cannot be carried
 across a core reset of any length. A pulse of ``rst_axi_n`` at the same time
@@ -997,12 +1000,14 @@ reached the registers. So:
   one or two core cycles) returns the state from before the reset with OKAY,
   and a write lands before the reset and is undone by it. An access accepted
   at ``X + 3`` completes with SLVERR.
-  These accesses behave as documented if ``rst_n`` is held low for at least 4
-  core cycles (``N`` of 4 or more, so that the slave accepts nothing before
-  ``R + 4``), or if no access is presented until edge ``R + 2`` has passed
-  (its acceptance edge is then ``R + 4`` or later).
+  An access presented after the pin rises behaves as documented if ``rst_n``
+  is held low for at least 4 core cycles (``N`` of 4 or more, so that such an
+  access is accepted at ``R + 4`` or later), or if no access is presented
+  until edge ``R + 2`` has passed (its acceptance edge is then ``R + 4`` or
+  later).
 * An access accepted at or before ``X + 3`` whose response comes after ``X``
-  can complete with OKAY and the state from before the reset, or with SLVERR,
+  can complete with OKAY and the state from before the reset (as the core
+  stood when the engine served it, up to edge ``X + 3``), or with SLVERR,
   whatever the pulse's length, and a write in it may be undone by the reset.
   Treat as void any response to an access in flight within two ``axi_clk``
   cycles of ``rst_n`` falling, that is, accepted at ``X + 3`` or earlier and

@@ -119,3 +119,57 @@ d-own-checks: $(REV_D_DIR)/sources.ok $(TILE_D_DIR)/final.cells.v
 handoff-d: tile-b-cluster-views
 	$(MAKE) tile-d
 	$(call handoff_revision,$(HANDOFF_DIR)/d$(GRADE_TAG),$(CLUSTER_B_DIR),$(TILE_D_DIR))
+
+# Revision C under revision D's bench. The sweep's cases that revision C misses are its
+# erratum, listed in runs/revision_c_reset_misses.txt; a run of revision C that misses a
+# case out of that list, or no longer misses a listed one, fails here. advance_short_reset
+# is revision C's listed miss and must still fail on it.
+REV_C_ON_D_DIR := build/rev_c_on_d
+REV_C_MISSES := runs/revision_c_reset_misses.txt
+REV_C_SWEEPS := reset_sweep reset_sweep_axi reset_sweep_advance
+
+$(REV_C_ON_D_DIR)/sources.ok: $(REV_SOURCES) $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) eco/eco4/model.patch \
+  eco/eco4/tb.patch flow/revision_b.mk flow/revision_d.mk
+	$(call apply_patches,$(REV_C_ON_D_DIR),$(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) eco/eco4/model.patch eco/eco4/tb.patch)
+	sed -e 's#^+incdir+#+incdir+$(REV_C_ON_D_DIR)/#' -e 's#^\([a-z]\)#$(REV_C_ON_D_DIR)/\1#' $(REV_C_ON_D_DIR)/tb/tile_tb.f \
+	  > $(REV_C_ON_D_DIR)/files.f
+
+.PHONY: c-reset-misses
+c-reset-misses: $(REV_C_ON_D_DIR)/sources.ok
+	$(require_sim)
+	@rm -f $(REV_C_ON_D_DIR)/misses.txt
+	@for test in $(REV_C_SWEEPS); do \
+	  echo "revision C misses: $$test"; \
+	  $(call SIM_RUN,$(REV_C_ON_D_DIR)/files.f,tile_tb) +test=$$test +revision=c > $(REV_C_ON_D_DIR)/$$test.log 2>&1 \
+	    || { tail -5 $(REV_C_ON_D_DIR)/$$test.log; echo "revision C misses: $$test failed beyond the erratum"; exit 1; }; \
+	  grep -q "BENCH PASS" $(REV_C_ON_D_DIR)/$$test.log || { echo "revision C misses: $$test gave no verdict"; exit 1; }; \
+	  sed -n 's/^tile_tb: reset case miss: \(.*\); within the erratum of revision C$$/\1/p' $(REV_C_ON_D_DIR)/$$test.log \
+	    >> $(REV_C_ON_D_DIR)/misses.txt; \
+	done
+	@grep -v '^#' $(REV_C_MISSES) | diff - $(REV_C_ON_D_DIR)/misses.txt > $(REV_C_ON_D_DIR)/misses.diff \
+	  || { head -20 $(REV_C_ON_D_DIR)/misses.diff; echo "revision C misses: the list differs from $(REV_C_MISSES)"; exit 1; }
+	@echo "revision C misses: $$(wc -l < $(REV_C_ON_D_DIR)/misses.txt) sweep cases, as listed in $(REV_C_MISSES)"
+	@status=0; $(call SIM_RUN,$(REV_C_ON_D_DIR)/files.f,tile_tb) +test=advance_short_reset +revision=c \
+	  > $(REV_C_ON_D_DIR)/advance_short_reset.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "BENCH FAIL" $(REV_C_ON_D_DIR)/advance_short_reset.log; then \
+	  echo "revision C misses: advance_short_reset no longer fails on revision C"; exit 1; fi
+	@echo "revision C misses: advance_short_reset fails on revision C, as listed"
+
+# Write the list anew from a run (make GRADE=1g c-reset-misses-list)
+.PHONY: c-reset-misses-list
+c-reset-misses-list:
+	-$(MAKE) c-reset-misses
+	{ echo "# Revision C's misses in revision D's reset sweep, all within its erratum; written by"; \
+	  echo "# make c-reset-misses-list (flow/revision_d.mk) from the bench's miss lines"; \
+	  cat $(REV_C_ON_D_DIR)/misses.txt; } > $(REV_C_MISSES)
+
+# The check on a list with one case taken out, which it must fail
+.PHONY: c-reset-misses-bad
+c-reset-misses-bad:
+	@mkdir -p $(REV_C_ON_D_DIR)
+	head -n -1 $(REV_C_MISSES) > $(REV_C_ON_D_DIR)/list_short.txt
+	@if $(MAKE) c-reset-misses REV_C_MISSES=$(REV_C_ON_D_DIR)/list_short.txt > $(REV_C_ON_D_DIR)/bad.log 2>&1; then \
+	  echo "revision C misses: passed a list with a case taken out, see $(REV_C_ON_D_DIR)/bad.log"; exit 1; fi
+	@grep -q "the list differs" $(REV_C_ON_D_DIR)/bad.log \
+	  || { tail -5 $(REV_C_ON_D_DIR)/bad.log; echo "revision C misses: failed without naming the list"; exit 1; }
+	@echo "revision C misses: failed on a list with a case taken out, as it must"
