@@ -47,6 +47,9 @@ ci: ci-function ci-cluster ci-tile ci-grade checks
 ci-function:
 	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile
 	$(SIGNOFF) run signoff/cluster.toml --only lock,design --out build/signoff/ci_cluster
+	$(MAKE) rev-d-sources
+	$(SIGNOFF) run signoff/tile_d_1g.toml --only lock,design,bench --out build/signoff/ci_tile_d_1g
+	$(MAKE) c-reset-misses c-reset-misses-bad
 
 ci-cluster: cluster-ci cluster-check
 

@@ -65,10 +65,9 @@
       "+test=stop_window+window+advance_set",
       "+test=stacks+advance_early",
       "+test=stackcells",
-      "+test=random+advance_clear +seed=2",
+      "+test=random+advance_clear+reset_sweep_advance+advance_short_reset +seed=2",
       "+test=stop_phase+stop_flag",
-      "+test=stop_stacks",
-      "+test=reset_sweep_advance+advance_short_reset"
+      "+test=stop_stacks"
     ]
   },
   "spec": "doc/interface.rst",
