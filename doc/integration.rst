@@ -87,8 +87,15 @@ Revision B adds its registers to these chains as at 900 MHz. Revision C, in
 the grade only, is a metal-only change on revision B: ``make handoff`` writes it
 to ``build/handoff/c_1g`` with revision B's cluster views. It adds no cell and
 no chain link (its one new register is a spare flop already in a chain), and
-its abstract, pin order and constraints equal revision B's. The 900 MHz grade
-has no spare cells, so no metal-only change can be made on it.
+its abstract, pin order and constraints equal revision B's. Revision D, also
+in the grade only, is a metal-only change on revision C in the same way, in
+``build/handoff/d_1g``: its three new registers are spare flops already in the
+chains, and its abstract, pin order and constraints equal revision C's. It
+defines the tile's answer to an access that meets a short ``rst_n`` pulse;
+for revisions A, B and C the tile interface document gives an erratum, which
+asks the chip to hold ``rst_n`` low for at least 4 core cycles or to present
+no access until two edges after the synchronizer samples it high. The 900 MHz
+grade has no spare cells, so no metal-only change can be made on it.
 
 Each Liberty view, the tile's and the cluster's, is written in a session with
 only its own corner loaded, and from constraints without the ports' driving
@@ -114,7 +121,11 @@ Clock
 Resets
    ``rst_n`` and ``rst_axi_n`` are asynchronous. Hold ``rst_axi_n`` low for at
    least three AXI cycles while ``axi_clk`` runs. Reset the AXI master with
-   the AXI slave.
+   the AXI slave. With revisions A, B and C, hold ``rst_n`` low for at least 4
+   core cycles, or present no access until two edges after the synchronizer
+   has sampled it high, and treat as void the response to an access in
+   flight within two AXI cycles of ``rst_n`` falling (the erratum in the tile
+   interface document); revision D needs neither.
 
 ``step_sync``
    Raise it once per emulated cycle, on the same core edge in every tile.

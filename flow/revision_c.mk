@@ -9,44 +9,50 @@ $(REV_C_DIR)/sources.ok: $(REV_SOURCES) $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_P
 .PHONY: rev-c-sources
 rev-c-sources: $(REV_C_DIR)/sources.ok
 
-# The nets of revision B's routed grade tile that carry what the change reads, found by
-# simulating its netlist (scripts/net_functions.py)
+# A metal-only change on a routed grade tile, with revision B's cluster: $(1) folder, $(2)
+# folder of the routed start, $(3) change script, $(4) specification of the nets it reads,
+# $(5) folder of the revision's sources. The nets that carry what the change reads are found
+# by simulating the start's netlist (scripts/net_functions.py); the revision's RTL is
+# synthesized as the reference of sign-off's equivalence.
+define metal_change_rules
+$(1)/function_nets.tcl: $(2)/final.v $(4) scripts/net_functions.py
+	@mkdir -p $(1)
+	$$(PIN) python3 scripts/net_functions.py $$< --lib $$(filter-out $$(MACRO_LIBS),$$(SS_LIBS)) --spec $(4) --output $$@
+
+$(1)/%: export THREADS = $$(TILE_THREADS)
+$(1)/%: PIN_CPUS = $$(TILE_CPUS)
+$(1)/%: export LEVEL := tile
+$(1)/%: export TOP := tile
+$(1)/%: export OUT_DIR := $(1)
+$(1)/%: export SDC := $$(TILE_SDC)
+$(1)/%: export MACRO_LEFS := $$(MACRO_LEFS) $$(CLUSTER_B_DIR)/views/cluster.lef
+$(1)/%: export CORNER_LIBS := $$(SS_LIBS) $$(CLUSTER_B_DIR)/views/cluster_ss.lib
+$(1)/%: export LIBS_SS := $$(SS_LIBS) $$(CLUSTER_B_DIR)/views/cluster_ss.lib
+$(1)/%: export LIBS_TT := $$(TT_LIBS) $$(CLUSTER_B_DIR)/views/cluster_tt.lib
+$(1)/%: export LIBS_FF := $$(FF_LIBS) $$(CLUSTER_B_DIR)/views/cluster_ff.lib
+$(1)/%: export ECO_START := $(2)/final.odb
+$(1)/%: export FUNCTION_NETS := $(1)/function_nets.tcl
+$(1)/%: export GRADE_SETTINGS := $$(TILE_GRADE_SETTINGS)
+
+$(1)/9_detail_route.odb: $(2)/final.odb $(1)/function_nets.tcl $$(CLUSTER_B_VIEWS) \
+  $(3) flow/common/spare_change.tcl $$(TILE_CORNER_FLOW)
+	$$(call pnr_stage,$(3),$(1),$$(basename $$(notdir $(3))))
+
+$$(eval $$(call eco_finish_rules,$(1),tile,$$(TILE_CORNER_FLOW),$$(TILE_GDS_CELLS) $$(CLUSTER_B_DIR)/final.gds,$$(TILE_B_CLUSTER_LIBS)))
+
+$(1)/synth.v: export RTL_FILES := $$(addprefix $(5)/,$$(TILE_RTL))
+$(1)/synth.v: export RESET := rst_n rst_axi_n
+$(1)/synth.v: $(5)/sources.ok $$(TILE_SDC) $$(SYNTH_SCRIPT) $$(CLUSTER_B_DIR)/views/cluster_ss.lib
+	$$(call synth_run,$(1))
+endef
+
+# The change on revision B's routed grade tile
 TILE_C_DIR := build/tile_c$(GRADE_TAG)
-
-$(TILE_C_DIR)/function_nets.tcl: $(TILE_B_DIR)/final.v eco/eco3/nets.py scripts/net_functions.py
-	@mkdir -p $(TILE_C_DIR)
-	$(PIN) python3 scripts/net_functions.py $< --lib $(filter-out $(MACRO_LIBS),$(SS_LIBS)) --spec eco/eco3/nets.py --output $@
-
-# The change on revision B's routed grade tile, with revision B's cluster
-$(TILE_C_DIR)/%: export THREADS = $(TILE_THREADS)
-$(TILE_C_DIR)/%: PIN_CPUS = $(TILE_CPUS)
-$(TILE_C_DIR)/%: export LEVEL := tile
-$(TILE_C_DIR)/%: export TOP := tile
-$(TILE_C_DIR)/%: export OUT_DIR := $(TILE_C_DIR)
-$(TILE_C_DIR)/%: export SDC := $(TILE_SDC)
-$(TILE_C_DIR)/%: export MACRO_LEFS := $(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef
-$(TILE_C_DIR)/%: export CORNER_LIBS := $(SS_LIBS) $(CLUSTER_B_DIR)/views/cluster_ss.lib
-$(TILE_C_DIR)/%: export LIBS_SS := $(SS_LIBS) $(CLUSTER_B_DIR)/views/cluster_ss.lib
-$(TILE_C_DIR)/%: export LIBS_TT := $(TT_LIBS) $(CLUSTER_B_DIR)/views/cluster_tt.lib
-$(TILE_C_DIR)/%: export LIBS_FF := $(FF_LIBS) $(CLUSTER_B_DIR)/views/cluster_ff.lib
-$(TILE_C_DIR)/%: export ECO_START := $(TILE_B_DIR)/final.odb
-$(TILE_C_DIR)/%: export FUNCTION_NETS := $(TILE_C_DIR)/function_nets.tcl
-$(TILE_C_DIR)/%: export GRADE_SETTINGS := $(TILE_GRADE_SETTINGS)
-
-$(TILE_C_DIR)/9_detail_route.odb: $(TILE_B_DIR)/final.odb $(TILE_C_DIR)/function_nets.tcl $(CLUSTER_B_VIEWS) \
-  flow/tile/eco3.tcl flow/common/spare_change.tcl $(TILE_CORNER_FLOW)
-	$(call pnr_stage,flow/tile/eco3.tcl,$(TILE_C_DIR),eco3)
-
-$(eval $(call eco_finish_rules,$(TILE_C_DIR),tile,$(TILE_CORNER_FLOW),$(TILE_GDS_CELLS) $(CLUSTER_B_DIR)/final.gds,$(TILE_B_CLUSTER_LIBS)))
+$(eval $(call metal_change_rules,$(TILE_C_DIR),$(TILE_B_DIR),flow/tile/eco3.tcl,eco/eco3/nets.py,$(REV_C_DIR)))
 
 .PHONY: tile-c
 tile-c: tile-b-cluster-views $(TILE_C_DIR)/final.gds $(foreach corner,ss tt ff,$(TILE_C_DIR)/views/tile_$(corner).lib)
 
-# Synthesis of revision C's RTL: the reference of sign-off's equivalence
-$(TILE_C_DIR)/synth.v: export RTL_FILES := $(addprefix $(REV_C_DIR)/,$(TILE_RTL))
-$(TILE_C_DIR)/synth.v: export RESET := rst_n rst_axi_n
-$(TILE_C_DIR)/synth.v: $(REV_C_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
-	$(call synth_run,$(TILE_C_DIR))
 
 # The changed netlist proved equal to revision C's RTL. The spare flop that holds ADVANCE
 # keeps its spare name in the layout; the proof's copy gives it the register's name, so
@@ -85,15 +91,18 @@ change-paths: $(TILE_B_DIR)/final.odb $(TILE_C_DIR)/final.odb
 	$(call change_paths,$(TILE_B_DIR),$$flop,FF,ff,min); \
 	$(call change_paths,$(TILE_C_DIR),$$flop,FF,ff,min)
 
-# Own checks of revision C: the base's targets on C's folders and sources
-REV_C_CHECK_RTL := $(REV_C_DIR)/rtl/tile_pkg.sv $(filter-out $(REV_C_DIR)/rtl/tile_pkg.sv,$(wildcard $(REV_C_DIR)/rtl/*.sv))
+# Own checks of a metal-only change, the base's targets on its folders and sources: $(1) tile
+# folder, $(2) sources folder, $(3) name of its scan check, $(4) folder of its reset check
+define metal_own_checks
+	$(MAKE) tile-vt-share tile-flat-timing tile-flat-clock CHECK_TILE_DIR=$(1) CHECK_CLUSTER_DIR=$(CLUSTER_B_DIR)
+	$(call expect_pass,DEF=$(1)/final.def MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" $(OPENROAD) scripts/check_tile_floorplan.tcl,$(1)/logs/check_routed.log,tile floorplan)
+	$(MAKE) check-scan SCAN_NAME=$(3) SCAN_TOP=tile SCAN_NETLISTS="$(1)/final.cells.v $(CLUSTER_B_DIR)/final.cells.v" SCAN_REPORT=
+	$(MAKE) check-reset CHECKS_DIR=$(4) CHECK_RTL="$(2)/rtl/tile_pkg.sv $(filter-out $(2)/rtl/tile_pkg.sv,$(wildcard $(2)/rtl/*.sv))"
+endef
 
 .PHONY: c-own-checks
 c-own-checks: $(REV_C_DIR)/sources.ok $(TILE_C_DIR)/final.cells.v
-	$(MAKE) tile-vt-share tile-flat-timing tile-flat-clock CHECK_TILE_DIR=$(TILE_C_DIR) CHECK_CLUSTER_DIR=$(CLUSTER_B_DIR)
-	$(call expect_pass,DEF=$(TILE_C_DIR)/final.def MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_C_DIR)/logs/check_routed.log,tile floorplan)
-	$(MAKE) check-scan SCAN_NAME=tile_c$(GRADE_TAG) SCAN_TOP=tile SCAN_NETLISTS="$(TILE_C_DIR)/final.cells.v $(CLUSTER_B_DIR)/final.cells.v" SCAN_REPORT=
-	$(MAKE) check-reset CHECKS_DIR=build/checks_c CHECK_RTL="$(REV_C_CHECK_RTL)"
+	$(call metal_own_checks,$(TILE_C_DIR),$(REV_C_DIR),tile_c$(GRADE_TAG),build/checks_c)
 	$(MAKE) change-paths
 
 # Hand-off of revision C: the changed tile with revision B's cluster

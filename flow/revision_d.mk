@@ -11,43 +11,12 @@ $(REV_D_DIR)/sources.ok: $(REV_SOURCES) $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_P
 .PHONY: rev-d-sources
 rev-d-sources: $(REV_D_DIR)/sources.ok
 
-# The nets of revision C's routed grade tile that carry what the change reads
+# The change on revision C's routed grade tile
 TILE_D_DIR := build/tile_d$(GRADE_TAG)
-
-$(TILE_D_DIR)/function_nets.tcl: $(TILE_C_DIR)/final.v eco/eco4/nets.py scripts/net_functions.py
-	@mkdir -p $(TILE_D_DIR)
-	$(PIN) python3 scripts/net_functions.py $< --lib $(filter-out $(MACRO_LIBS),$(SS_LIBS)) --spec eco/eco4/nets.py --output $@
-
-# The change on revision C's routed grade tile, with revision B's cluster
-$(TILE_D_DIR)/%: export THREADS = $(TILE_THREADS)
-$(TILE_D_DIR)/%: PIN_CPUS = $(TILE_CPUS)
-$(TILE_D_DIR)/%: export LEVEL := tile
-$(TILE_D_DIR)/%: export TOP := tile
-$(TILE_D_DIR)/%: export OUT_DIR := $(TILE_D_DIR)
-$(TILE_D_DIR)/%: export SDC := $(TILE_SDC)
-$(TILE_D_DIR)/%: export MACRO_LEFS := $(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef
-$(TILE_D_DIR)/%: export CORNER_LIBS := $(SS_LIBS) $(CLUSTER_B_DIR)/views/cluster_ss.lib
-$(TILE_D_DIR)/%: export LIBS_SS := $(SS_LIBS) $(CLUSTER_B_DIR)/views/cluster_ss.lib
-$(TILE_D_DIR)/%: export LIBS_TT := $(TT_LIBS) $(CLUSTER_B_DIR)/views/cluster_tt.lib
-$(TILE_D_DIR)/%: export LIBS_FF := $(FF_LIBS) $(CLUSTER_B_DIR)/views/cluster_ff.lib
-$(TILE_D_DIR)/%: export ECO_START := $(TILE_C_DIR)/final.odb
-$(TILE_D_DIR)/%: export FUNCTION_NETS := $(TILE_D_DIR)/function_nets.tcl
-$(TILE_D_DIR)/%: export GRADE_SETTINGS := $(TILE_GRADE_SETTINGS)
-
-$(TILE_D_DIR)/9_detail_route.odb: $(TILE_C_DIR)/final.odb $(TILE_D_DIR)/function_nets.tcl $(CLUSTER_B_VIEWS) \
-  flow/tile/eco4.tcl flow/common/spare_change.tcl $(TILE_CORNER_FLOW)
-	$(call pnr_stage,flow/tile/eco4.tcl,$(TILE_D_DIR),eco4)
-
-$(eval $(call eco_finish_rules,$(TILE_D_DIR),tile,$(TILE_CORNER_FLOW),$(TILE_GDS_CELLS) $(CLUSTER_B_DIR)/final.gds,$(TILE_B_CLUSTER_LIBS)))
+$(eval $(call metal_change_rules,$(TILE_D_DIR),$(TILE_C_DIR),flow/tile/eco4.tcl,eco/eco4/nets.py,$(REV_D_DIR)))
 
 .PHONY: tile-d
 tile-d: tile-b-cluster-views $(TILE_D_DIR)/final.gds $(foreach corner,ss tt ff,$(TILE_D_DIR)/views/tile_$(corner).lib)
-
-# Synthesis of revision D's RTL: the reference of sign-off's equivalence
-$(TILE_D_DIR)/synth.v: export RTL_FILES := $(addprefix $(REV_D_DIR)/,$(TILE_RTL))
-$(TILE_D_DIR)/synth.v: export RESET := rst_n rst_axi_n
-$(TILE_D_DIR)/synth.v: $(REV_D_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
-	$(call synth_run,$(TILE_D_DIR))
 
 # The changed netlist proved equal to revision D's RTL. The spare flops that hold ADVANCE
 # (revision C) and the void answer keep their spare names in the layout; the proof's copy
@@ -103,15 +72,10 @@ d-change-paths: $(TILE_C_DIR)/final.odb $(TILE_D_DIR)/final.odb
 	$(call d_change_paths,$(TILE_C_DIR),,FF,ff,min); \
 	$(call d_change_paths,$(TILE_D_DIR),$$flops,FF,ff,min)
 
-# Own checks of revision D: the base's targets on D's folders and sources
-REV_D_CHECK_RTL := $(REV_D_DIR)/rtl/tile_pkg.sv $(filter-out $(REV_D_DIR)/rtl/tile_pkg.sv,$(wildcard $(REV_D_DIR)/rtl/*.sv))
-
+# Own checks of revision D, with the change's paths before and after
 .PHONY: d-own-checks
 d-own-checks: $(REV_D_DIR)/sources.ok $(TILE_D_DIR)/final.cells.v
-	$(MAKE) tile-vt-share tile-flat-timing tile-flat-clock CHECK_TILE_DIR=$(TILE_D_DIR) CHECK_CLUSTER_DIR=$(CLUSTER_B_DIR)
-	$(call expect_pass,DEF=$(TILE_D_DIR)/final.def MACRO_LEFS="$(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef" $(OPENROAD) scripts/check_tile_floorplan.tcl,$(TILE_D_DIR)/logs/check_routed.log,tile floorplan)
-	$(MAKE) check-scan SCAN_NAME=tile_d$(GRADE_TAG) SCAN_TOP=tile SCAN_NETLISTS="$(TILE_D_DIR)/final.cells.v $(CLUSTER_B_DIR)/final.cells.v" SCAN_REPORT=
-	$(MAKE) check-reset CHECKS_DIR=build/checks_d CHECK_RTL="$(REV_D_CHECK_RTL)"
+	$(call metal_own_checks,$(TILE_D_DIR),$(REV_D_DIR),tile_d$(GRADE_TAG),build/checks_d)
 	$(MAKE) d-change-paths
 
 # Hand-off of revision D: the changed tile with revision B's cluster
@@ -173,3 +137,10 @@ c-reset-misses-bad:
 	@grep -q "the list differs" $(REV_C_ON_D_DIR)/bad.log \
 	  || { tail -5 $(REV_C_ON_D_DIR)/bad.log; echo "revision C misses: failed without naming the list"; exit 1; }
 	@echo "revision C misses: failed on a list with a case taken out, as it must"
+
+# Revision D's tile with its spare cells, red, and the spares the change uses, green, for the
+# README (doc/images/tile_d_1g_spares.png)
+.PHONY: spare-picture-d-doc
+spare-picture-d-doc: $(TILE_D_DIR)/final.def $(TILE_C_DIR)/final.def scripts/spare_picture.py
+	python3 scripts/spare_picture.py $(TILE_D_DIR)/final.def --lef $(CELL_LEFS) $(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef \
+	  --start $(TILE_C_DIR)/final.def --output doc/images/tile_d_1g_spares.png

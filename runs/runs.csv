@@ -44,3 +44,5 @@ clean_signoff_4,2026-12-20,both grades,signoff,102.6,0.0,7.3,0,0,17837,,make sig
 release_1_1,2026-12-20,both grades,release,102.6,0.0,7.3,0,0,17837,,make release on the clean build of 704c1c7 in 141 min: SIGNOFF PASS under the release bars for cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g and tile_b_1g; figures equal those of clean_signoff_4
 clean_signoff_5,2026-12-21,both grades,signoff,48.8,0.0,4.3,0,0,18762,,make GRADE=1g signoff-grade from a clean checkout of a7f2812 in 89 min: SIGNOFF PASS with records renewed for cluster_1g (28 checks) tile_1g (29) cluster_b_1g (29) tile_b_1g (30) tile_c_1g (30); spare cells 264 in the cluster and 266 at the top; revision C 0 cells added removed or moved and 88 nets rerouted; every own check and the spare inventory pass; four change proofs pass; hand-off a_1g b_1g c_1g; then make GRADE= signoff-grade on the same checkout in 58 min: SIGNOFF PASS for cluster tile cluster_b tile_b against their records; all nine configurations in 147 min
 release_1_2,2026-12-21,both grades,release,48.8,0.0,4.3,0,0,19002,,make release on the clean build of a7f2812 in 113 min: SIGNOFF PASS under the release bars for cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g tile_b_1g and tile_c_1g (tile_c_1g 31 checks); figures equal those of clean_signoff_5
+revision_d_2,2026-12-21,tile_d_1g,finish,-320.9,,11.7,0,,19002,,metal-only change on revision C: the request decode read aborted or a pending reset through two OR2 and a weak NOR2 across 70 um; proof inconclusive (a shared term kept on aborted)
+revision_d_6,2026-12-21,tile_d_1g,finish,39.1,0.0,11.7,0,0,19002,,metal-only change on revision C with 19 spares (3 flops): later reset stages and aborted from spare flops a cycle ahead; 0 cells added removed resized or moved; 58 nets rerouted; proof EQUIVALENT; sign-off on the working build 29 of 30 checks (levels needs the cluster's own run on the same build)

@@ -41,9 +41,8 @@ def increment(env, bit):
     return env.increment(env.bits(ISSUE_STEP, 8))[bit]
 
 
-# Exercise the register decode on three quarters of the vectors and the breakpoint's
-# offset on half of those
-def BIAS(env, rng):
+# Force a register access on three quarters of the vectors, which it returns
+def force_register_access(env, rng):
     access = env.random_mask(rng) | env.random_mask(rng)
     for bit in range(3):
         env.force(ACCESS_STATE.format(bit), 0, access)
@@ -52,6 +51,13 @@ def BIAS(env, rng):
     env.force(ABORTED, 0, access)
     for bit in range(8, 20):
         env.force(ADDRESS.format(bit), 0, access)
+    return access
+
+
+# Exercise the register decode on three quarters of the vectors and the breakpoint's
+# offset on half of those
+def BIAS(env, rng):
+    access = force_register_access(env, rng)
     offset = access & env.random_mask(rng)
     for bit, value in zip(range(2, 8), (1, 0, 1, 0, 0, 0)):
         env.force(ADDRESS.format(bit), value, offset)

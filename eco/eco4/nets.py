@@ -1,39 +1,25 @@
 # Functions of revision C's registers that revision D connects to, for scripts/net_functions.py
 
+import importlib.util
+import pathlib
+
+# Revision C's register names and decodes
+_path = pathlib.Path(__file__).resolve().parent.parent / "eco3" / "nets.py"
+_spec = importlib.util.spec_from_file_location("revision_c_nets", _path)
+revision_c = importlib.util.module_from_spec(_spec)
+_spec.loader.exec_module(revision_c)
+ACCESS_STATE, AXI_STATE, ABORTED = revision_c.ACCESS_STATE, revision_c.AXI_STATE, revision_c.ABORTED
+ADDRESS, READ_DATA, CORE_RESET = revision_c.ADDRESS, revision_c.READ_DATA, revision_c.CORE_RESET
+register_access, identity_read = revision_c.register_access, revision_c.identity_read
+
 SECOND = "u_reset_control.u_reset_sync.second$_DFF_P_"
 CLUSTER_RESET = "u_reset_control.cluster_reset$_DFF_P_"
-CORE_RESET = "u_reset_control.core_reset$_DFF_P_"
-ACCESS_STATE = "u_core_access.state[{}]$_SDFFE_PP0P_"
-AXI_STATE = "u_axi_slave.state[{}]$_SDFFE_PP0P_"
-ABORTED = "u_core_access.aborted$_SDFFE_PP1P_"
-ADDRESS = "u_axi_slave.request_address[{}]$_DFF_P_"
-WRITE = "u_axi_slave.request_write$_SDFF_PP0_"
-READ_DATA = "u_core_access.read_data[{}]$_DFF_P_"
 IDLE, RESPOND = 0, 5
-
-
-def register_access(env):
-    result = env.equals(env.bits(ACCESS_STATE, 3), IDLE) & env.equals(env.bits(AXI_STATE, 2), 1)
-    result &= ~env.register(ABORTED)
-    result &= env.equals([env.register(ADDRESS.format(bit)) for bit in range(8, 20)], 0)
-    return result & env.ones
-
-
-def identity_read(env):
-    offset = [env.register(ADDRESS.format(bit)) for bit in range(2, 8)]
-    return register_access(env) & ~env.register(WRITE) & env.equals(offset, 0)
 
 
 # Exercise the engine's and slave's states, and the ID read, on part of the vectors
 def BIAS(env, rng):
-    access = env.random_mask(rng) | env.random_mask(rng)
-    for bit in range(3):
-        env.force(ACCESS_STATE.format(bit), 0, access)
-    env.force(AXI_STATE.format(0), 1, access)
-    env.force(AXI_STATE.format(1), 0, access)
-    env.force(ABORTED, 0, access)
-    for bit in range(8, 20):
-        env.force(ADDRESS.format(bit), 0, access)
+    access = revision_c.force_register_access(env, rng)
     offset = access & env.random_mask(rng)
     for bit in range(2, 8):
         env.force(ADDRESS.format(bit), 0, offset)

@@ -292,3 +292,35 @@ proc spare_change_route {touched} {
   detailed_route -output_drc $out_dir/reports/9_route_drc.rpt \
     -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer -verbose 1
 }
+
+# Open the routed start of a change, timed with its constraints
+proc spare_change_open {} {
+  global signal_layers clock_layers
+  read_db $::env(ECO_START)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set ::clock_tree_built 1
+  read_constraints
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Write the change report: the start, the nets routed again, each gate's spare and place,
+# and each changed net's routed length
+proc spare_change_report {touched} {
+  global out_dir
+  set report [open $out_dir/reports/eco.txt w]
+  puts $report "start $::env(ECO_START)"
+  puts $report "nets routed again [llength $touched]"
+  foreach item $::spare_change_used {
+    lassign $item gate spare
+    set inst [[ord::get_db_block] findInst $spare]
+    lassign [$inst getLocation] x y
+    puts $report [format "gate %s on %s %s at %.3f %.3f" $gate $spare [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $touched] {
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [ord::dbu_to_microns [$wire getLength]]}]
+    puts $report [format "wire %s %.1f um" [$net getName] $length]
+  }
+  close $report
+}

@@ -5,12 +5,7 @@ source flow/common/corners.tcl
 source flow/common/spare_change.tcl
 source $::env(FUNCTION_NETS)
 set spare_change_prefix eco3
-
-read_db $::env(ECO_START)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
+spare_change_open
 
 # Existing nets that the change reads
 set signals [dict create \
@@ -145,17 +140,7 @@ lappend loads {u_core_access.read_data[9]$_DFF_P_ D read_next_9} {u_core_access.
 
 set touched [spare_change_apply $signals $gates $loads]
 
-# Route only the changed nets, and save the stage that the finish reads
+# Route only the changed nets, report them, and save the stage that the finish reads
 spare_change_route $touched
-set report [open $out_dir/reports/eco.txt w]
-puts $report "start $::env(ECO_START)"
-puts $report "nets routed again [llength $touched]"
-foreach item $::spare_change_used {
-  lassign $item gate spare
-  set inst [[ord::get_db_block] findInst $spare]
-  lassign [$inst getLocation] x y
-  puts $report [format "gate %s on %s %s at %.3f %.3f" $gate $spare [[$inst getMaster] getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-close $report
+spare_change_report $touched
 save_stage 9_detail_route

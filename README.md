@@ -17,8 +17,12 @@ drop-in for the 900 MHz one: the same outline, pins, macros, grid and chain
 order, closed again by layout from the same netlists. The grade is the layout
 of the next stepping and carries spare cells at both levels. Revision C, in
 the grade only, adds single stepping (`BREAKPOINT.ADVANCE`) and is made on the
-grade's revision B in metal alone, from those spare cells. The 900 MHz grade
-carries no spare cells, so no metal-only change can be made on it.
+grade's revision B in metal alone, from those spare cells. Revision D, in the
+grade only as well, defines every AXI access that meets a short core reset and
+is made on revision C in metal alone, on release 1.2's base as it stands. The
+900 MHz grade carries no spare cells, so no metal-only change can be made on
+it; revisions A, B and C carry an erratum for accesses around a short
+`rst_n` pulse (below).
 
 ![Routed tile](doc/images/tile.png)
 
@@ -26,6 +30,20 @@ The routed tile of revision A, drawn by `make tile-picture-readme`
 (`flow/common/picture.tcl`) with the power mesh hidden.
 
 ## Status
+
+**Release 1.3** adds revision D of the 1.0 GHz grade: the access engine and
+the AXI slave define every access that meets a core reset, however short the
+`rst_n` pulse (tile interface, Revision D), made on the grade's revision C in
+metal alone from 19 of release 1.2's spare cells, with no cell added, removed,
+moved or resized. Release 1.2's base is unchanged: revisions A, B and C of
+both grades rebuild with netlists, DEF and SPEF equal by checksum to release
+1.2's (`runs/release_1_2.sha256`, compared in `make signoff`). Release 1.3 is
+not made yet: its candidate is the commit on which a clean `make signoff` of
+all ten configurations and then `make release` pass, and this README names it
+when they have. On the working build, revision D's sign-off run passed 29 of
+its 30 checks; the one that failed, `levels`, asks for a whole run of its
+cluster on the same build, which that build lacked and a clean `make signoff`
+makes first (`runs/revision_d.rst`).
 
 **Release 1.2** is commit `a7f2812`: spare cells at both levels of the
 1.0 GHz grade, the grade's revisions A and B closed again on that base, and
@@ -63,37 +81,37 @@ Release 1.0 is commit `b63935e` (900 MHz only). The RTL of revision A is frozen
 at commit `3e8c6f1`; revision B's and C's RTL, model and bench are patches in
 `eco/`, and the testbench is locked.
 
-| Target | Limit, 900 MHz / 1.0 GHz | A, 900 MHz | B, 900 MHz | A, 1.0 GHz | B, 1.0 GHz | C, 1.0 GHz | Source |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| Throughput | 64 LUT4 evaluations per cycle | 64 | 64 | 64 | 64 | 64 | bench `workload` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | sign-off mutants |
-| Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | 97.8% / 97.3% | 97.4% / 96.8% | 97.8% / 97.3% | 97.8% / 97.4% | sign-off coverage |
-| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | +43.3 / +173.8 / +244.8 ps | +37.2 / +118.6 / +154.9 ps | +37.5 / +118.5 / +154.6 ps | B's cluster | cluster sign-off |
-| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | +31.0 / +17.1 / +6.4 ps | +15.5 / +13.3 / +4.3 ps | +16.0 / +13.4 / +4.3 ps | B's cluster | cluster sign-off |
-| Cluster cells, synthesized / routed | 44,000 | 20,017 / 25,918 | 20,048 / 25,927 | 20,017 / 28,502 | 20,135 / 28,511 | B's cluster | cluster sign-off |
-| Cluster utilization, routed | 60% (own) | 54.0% | 54.1% | 56.5% | 56.5% | B's cluster | own check |
-| Cluster clock insertion, SS / TT / FF | 250 ps inside (own) | 246.0 / 192.1 / 164.2 ps | the same | 241.3 / 189.5 / 163.4 ps | the same | B's cluster | own check |
-| Cluster clock skew, SS / TT / FF | 50 ps inside (own) | 27.0 / 25.2 / 24.6 ps | the same | 42.7 / 35.7 / 32.7 ps | the same | B's cluster | own check |
-| Cluster static drop | 1.0% / 0.6% | 0.39% at 54.3 mW | 0.39% | 0.43% at 60.6 mW | 0.43% | B's cluster | cluster sign-off |
-| SRAM-input hold buffers in the cluster | A's 32 (review G4) | 32 | 32 | 60 | 60 | B's cluster | `make sram-launch` |
-| Tile setup slack, func, SS / TT / FF | 0 | +172.3 / +280.7 / +333.8 ps | +102.6 / +281.8 / +336.1 ps | +57.1 / +233.1 / +283.7 ps | +56.6 / +200.6 / +258.9 ps | +48.8 / +199.3 / +257.9 ps | tile sign-off |
-| Tile hold slack, func, SS / TT / FF | 0 | +45.0 / +25.2 / +12.6 ps | +34.0 / +22.1 / +12.6 ps | +37.1 / +22.5 / +11.6 ps | +37.0 / +22.5 / +11.7 ps | +37.1 / +22.6 / +11.7 ps | tile sign-off |
-| Tile hold slack, shift, FF | 0 | +9.0 ps | +8.7 ps | +11.6 ps | +11.7 ps | +11.7 ps | tile sign-off |
-| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | +50.2 ps (SS) / +7.4 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +51.5 ps (SS) / +5.7 ps (FF) | own flat timing |
-| Flat setup / hold, shift, worst corner | 0 | +564.4 ps (SS) / +7.4 ps (FF) | +567.7 ps (SS) / +7.4 ps (FF) | +455.4 ps (SS) / +5.7 ps (FF) | +457.3 ps (SS) / +5.7 ps (FF) | +456.5 ps (SS) / +5.7 ps (FF) | own flat timing |
-| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 506.0 / 403.5 / 351.9 ps | 506.1 / 403.5 / 352.0 ps | 507.0 / 404.8 / 354.1 ps | 507.1 / 404.9 / 354.2 ps | 507.1 / 404.9 / 354.2 ps | own flat clock check |
-| `axi_clk` insertion, SS | 714 ps | 470.0 ps | 470.5 ps | 451.4 ps | 451.7 ps | 451.8 ps | own flat clock check |
-| Skew across the tile, SS / TT / FF | 100 ps | 53.3 / 55.6 / 59.1 ps | 53.2 / 55.5 / 59.0 ps | 70.9 / 72.1 / 76.1 ps | 71.0 / 72.2 / 76.1 ps | 71.0 / 72.2 / 76.1 ps | own flat clock check |
-| Skew between cluster clock pins, SS | 30 ps | 17.6 ps | 17.6 ps | 17.8 ps | 17.8 ps | 17.8 ps | own flat clock check |
-| Tile static drop, VDD / VSS | 2.0% / 2.4% | 1.95% / 1.90% (clusters at 54.3 mW) | 1.95% / 1.90% | 2.17% / 2.12% (clusters at 60.6 mW) | 2.17% / 2.12% | 2.17% / 2.12% | tile sign-off |
-| SLVT share, cluster / tile top | 35% | 4.4% / 6.0% | 4.4% / 6.1% | 25.5% / 7.9% | 25.4% / 7.9% | 25.4% / 7.9% | own checks |
-| Spare cells, cluster / top | about 1% (own) | none | none | 264 / 266 | 264 / 266 | 264 / 266, 37 of the top's used | spare inventory |
-| Farthest placed cell from an island, cluster / top | about 50 um (own) | | | 24.7 / 52.6 um | 24.7 / 52.6 um | 24.7 / 52.6 um | spare inventory |
-| Cells added or moved by the changes | 2% of each level | | tile 285 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) | | tile 274 added, 34 removed, 0 moved (at most 356, 2% of release 1.1's grade base); cluster 9 added, 0 moved (at most 552) | tile 0 added, removed, resized or moved (goals 0), 88 nets rerouted | sign-off frozen, goals |
-| Power, cluster / tile (TT, workload) | none | 54.3 / 251.7 mW | 54.3 / 251.7 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | sign-off power |
-| DRC and LVS, both levels | clean | clean; DRC on the deck's windows (cluster 48 of 240, tile 337 of 1,681) | the same | the same | the same | the same | sign-off |
-| Outline, pins, macros, chain order | A's | | the same | equal to A's | the same | the same, base layers too | own drop-in check, sign-off frozen |
-| Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | the same | the same | the same | the same | tile floorplan check |
+| Target | Limit, 900 MHz / 1.0 GHz | A, 900 MHz | B, 900 MHz | A, 1.0 GHz | B, 1.0 GHz | C, 1.0 GHz | D, 1.0 GHz | Source |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| Throughput | 64 LUT4 evaluations per cycle | 64 | 64 | 64 | 64 | 64 | 64 | bench `workload` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 29 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 30 / 18, cluster 29 / 19 | tile 30 / 19, cluster 29 / 19 | sign-off mutants |
+| Coverage, lines / branches | 90% / 90% | 97.4% / 96.8% | 97.8% / 97.3% | 97.4% / 96.8% | 97.8% / 97.3% | 97.8% / 97.4% | 99.5% / 98.7% | sign-off coverage |
+| Cluster setup slack, SS / TT / FF | 0 | +43.3 / +173.8 / +244.8 ps | +43.3 / +173.8 / +244.8 ps | +37.2 / +118.6 / +154.9 ps | +37.5 / +118.5 / +154.6 ps | B's cluster | B's cluster | cluster sign-off |
+| Cluster hold slack, SS / TT / FF | 0 | +31.0 / +17.1 / +6.4 ps | +31.0 / +17.1 / +6.4 ps | +15.5 / +13.3 / +4.3 ps | +16.0 / +13.4 / +4.3 ps | B's cluster | B's cluster | cluster sign-off |
+| Cluster cells, synthesized / routed | 44,000 | 20,017 / 25,918 | 20,048 / 25,927 | 20,017 / 28,502 | 20,135 / 28,511 | B's cluster | B's cluster | cluster sign-off |
+| Cluster utilization, routed | 60% (own) | 54.0% | 54.1% | 56.5% | 56.5% | B's cluster | B's cluster | own check |
+| Cluster clock insertion, SS / TT / FF | 250 ps inside (own) | 246.0 / 192.1 / 164.2 ps | the same | 241.3 / 189.5 / 163.4 ps | the same | B's cluster | B's cluster | own check |
+| Cluster clock skew, SS / TT / FF | 50 ps inside (own) | 27.0 / 25.2 / 24.6 ps | the same | 42.7 / 35.7 / 32.7 ps | the same | B's cluster | B's cluster | own check |
+| Cluster static drop | 1.0% / 0.6% | 0.39% at 54.3 mW | 0.39% | 0.43% at 60.6 mW | 0.43% | B's cluster | B's cluster | cluster sign-off |
+| SRAM-input hold buffers in the cluster | A's 32 (review G4) | 32 | 32 | 60 | 60 | B's cluster | B's cluster | `make sram-launch` |
+| Tile setup slack, func, SS / TT / FF | 0 | +172.3 / +280.7 / +333.8 ps | +102.6 / +281.8 / +336.1 ps | +57.1 / +233.1 / +283.7 ps | +56.6 / +200.6 / +258.9 ps | +48.8 / +199.3 / +257.9 ps | +39.1 / +198.7 / +257.3 ps | tile sign-off |
+| Tile hold slack, func, SS / TT / FF | 0 | +45.0 / +25.2 / +12.6 ps | +34.0 / +22.1 / +12.6 ps | +37.1 / +22.5 / +11.6 ps | +37.0 / +22.5 / +11.7 ps | +37.1 / +22.6 / +11.7 ps | +37.1 / +22.6 / +11.7 ps | tile sign-off |
+| Tile hold slack, shift, FF | 0 | +9.0 ps | +8.7 ps | +11.6 ps | +11.7 ps | +11.7 ps | +11.7 ps | tile sign-off |
+| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | +50.2 ps (SS) / +7.4 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +51.5 ps (SS) / +5.7 ps (FF) | +31.5 ps (SS) / +5.7 ps (FF) | own flat timing |
+| Flat setup / hold, shift, worst corner | 0 | +564.4 ps (SS) / +7.4 ps (FF) | +567.7 ps (SS) / +7.4 ps (FF) | +455.4 ps (SS) / +5.7 ps (FF) | +457.3 ps (SS) / +5.7 ps (FF) | +456.5 ps (SS) / +5.7 ps (FF) | +457.2 ps (SS) / +5.7 ps (FF) | own flat timing |
+| `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 506.0 / 403.5 / 351.9 ps | 506.1 / 403.5 / 352.0 ps | 507.0 / 404.8 / 354.1 ps | 507.1 / 404.9 / 354.2 ps | 507.1 / 404.9 / 354.2 ps | 507.1 / 404.9 / 354.2 ps | own flat clock check |
+| `axi_clk` insertion, SS | 714 ps | 470.0 ps | 470.5 ps | 451.4 ps | 451.7 ps | 451.8 ps | 451.8 ps | own flat clock check |
+| Skew across the tile, SS / TT / FF | 100 ps | 53.3 / 55.6 / 59.1 ps | 53.2 / 55.5 / 59.0 ps | 70.9 / 72.1 / 76.1 ps | 71.0 / 72.2 / 76.1 ps | 71.0 / 72.2 / 76.1 ps | 70.9 / 72.1 / 76.1 ps | own flat clock check |
+| Skew between cluster clock pins, SS | 30 ps | 17.6 ps | 17.6 ps | 17.8 ps | 17.8 ps | 17.8 ps | 17.8 ps | own flat clock check |
+| Tile static drop, VDD / VSS | 2.0% / 2.4% | 1.95% / 1.90% (clusters at 54.3 mW) | 1.95% / 1.90% | 2.17% / 2.12% (clusters at 60.6 mW) | 2.17% / 2.12% | 2.17% / 2.12% | 2.17% / 2.12% | tile sign-off |
+| SLVT share, cluster / tile top | 35% | 4.4% / 6.0% | 4.4% / 6.1% | 25.5% / 7.9% | 25.4% / 7.9% | 25.4% / 7.9% | 25.4% / 7.9% | own checks |
+| Spare cells, cluster / top | about 1% (own) | none | none | 264 / 266 | 264 / 266 | 264 / 266, 37 of the top's used | 264 / 266, 56 of the top's used (C 37, D 19) | spare inventory |
+| Farthest placed cell from an island, cluster / top | about 50 um (own) |  |  | 24.7 / 52.6 um | 24.7 / 52.6 um | 24.7 / 52.6 um | 24.7 / 52.6 um | spare inventory |
+| Cells added or moved by the changes | 2% of each level |  | tile 285 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) |  | tile 274 added, 34 removed, 0 moved (at most 356, 2% of release 1.1's grade base); cluster 9 added, 0 moved (at most 552) | tile 0 added, removed, resized or moved (goals 0), 88 nets rerouted | tile 0 added, removed, resized or moved (goals 0), 58 nets rerouted | sign-off frozen, goals |
+| Power, cluster / tile (TT, workload) | none | 54.3 / 251.7 mW | 54.3 / 251.7 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | sign-off power |
+| DRC and LVS, both levels | clean | clean; DRC on the deck's windows (cluster 48 of 240, tile 337 of 1,681) | the same | the same | the same | the same | the same | sign-off |
+| Outline, pins, macros, chain order | A's |  | the same | equal to A's | the same | the same, base layers too | the same, base layers too | own drop-in check, sign-off frozen |
+| Channels between clusters | 12 um | 11.98 um vertical, 7.56 um horizontal | the same | the same | the same | the same | the same | tile floorplan check |
 
 Figures of the 900 MHz grade's revision A come from release 1.0's clean run
 (`runs/runs.csv`, row `clean_signoff_3`), those of revision B at 900 MHz from
@@ -101,7 +119,9 @@ release 1.1's (`clean_signoff_4`); both still hold, since those layouts
 rebuild identical. The 1.0 GHz grade's come from the clean run of `a7f2812`
 (`runs/runs.csv`, row `clean_signoff_5`), and the spare cells' runs, revision
 C's change and the grade's figures before and after the spares are in
-`runs/spares.rst`.
+`runs/spares.rst`. Revision D's column comes from its change runs on the
+working build of this commit's parent layouts (`runs/revision_d.rst`,
+`runs/runs.csv` row `revision_d_6`), not yet from a clean run.
 
 Closed: all nine configurations at SIGNOFF PASS in one clean `make signoff`
 of `a7f2812`, the grade's five with their records renewed, and under the
@@ -132,13 +152,17 @@ Open items:
   the control registers, and 23 ps in the cluster's clock to output; no
   run without the packed islands was made, and nothing was changed.
   Revision C's tile reads +48.8 ps at SS, its worst path the AXI request
-  through the register decode into `breakpoint`.
-* The bench's test `advance_short_reset` fails and stays out of the sign-off
-  list as a listed miss: after a one-cycle `rst_n` pulse, a register read
-  presented right after the pin rises is answered by the access engine
-  before the core reset reaches the registers, with the old value and OKAY.
-  This is revision A's behaviour; the interface document gives no minimum
-  `rst_n` width.
+  through the register decode into `breakpoint`; revision D's +39.1 ps, its
+  worst path from the spare flop that holds aborted and the later reset
+  stages through the slave's copy of the decode term into the same decode.
+* A clean `make signoff` of all ten configurations and `make release` on
+  revision D's commit have not run; release 1.3 waits for them.
+* Revisions A, B and C keep their fault around a short `rst_n` pulse, now an
+  erratum (below). On revision C the bench's test `advance_short_reset` fails
+  and stays out of its sign-off list as a listed miss, and revision C misses
+  177 cases of revision D's reset sweep, all within the erratum
+  (`runs/revision_c_reset_misses.txt`, required by `make c-reset-misses`).
+  Revision D passes both.
 * DRC reads the windows that the sign-off command draws: 48 of 240 at the
   cluster and 337 of 1,681 at the tile, in every configuration. No other draw
   was run.
@@ -201,6 +225,24 @@ A, 1,374 in release 1.1's grade, 1,399 with the spares), setup repair's cells
 synthesized cells, of which 19,512, 19,313 and 19,107 keep their synthesis
 names; the grade's cluster also holds its 264 spare cells.
 
+## Erratum of revisions A, B and C
+
+In revisions A, B and C the AXI slave and the access engine see a core reset
+only when the staged `core_reset` arrives, three edges after the synchronizer
+first samples `rst_n` low (edge X). The slave can accept an access at X + 1
+to X + 3, and the engine serves one accepted at X + 1 or X + 2 before the
+reset has reached the registers. With these revisions:
+
+* hold `rst_n` low for at least 4 core cycles, or present no access until two
+  edges after the synchronizer samples `rst_n` high (edge R + 2) have passed;
+* treat as void the response to any access in flight within two `axi_clk`
+  cycles of `rst_n` falling.
+
+The tile interface document (Revision D, Erratum of revisions A, B and C)
+derives both parts from the reset staging; revision C's runs of revision D's
+sweep show them. Revision D gives every such access a defined outcome and
+needs neither.
+
 ## Spare cells
 
 The 1.0 GHz grade carries spare cells at both levels for changes made in
@@ -215,20 +257,38 @@ but the flops' open. The flops are scan chain links on the ungated core clock.
 | Top | 9 over the band, 5 around the sequencer and control registers, 2 in the column, 1 by the clock hub, 2 by the north clusters' ports | 266 (1.4%) | see the spare inventory |
 
 Revision C uses one spare flop and 36 spare gates of six top islands.
-`make GRADE=1g spare-inventory CHECK_B=1 CHECK_C=1` reports every spare by kind
-and island, its ties, the spare flops' clocks and the distances, and on
-revision C the spares used and left; `doc/images/tile_c_1g_spares.png` shows
-the top's spares (red) and those revision C uses (green).
+Revision D uses three spare flops and 16 spare gates of seven top islands,
+leaving 210 of the top's 266. `make GRADE=1g spare-inventory CHECK_B=1
+CHECK_C=1 CHECK_D=1` reports every spare by kind and island, its ties, the
+spare flops' clocks and the distances, and on revisions C and D the spares
+used and left; `doc/images/tile_c_1g_spares.png` and
+`doc/images/tile_d_1g_spares.png` show the top's spares (red) and those each
+revision uses (green).
 
 ![Spare cells of the grade's top](doc/images/tile_c_1g_spares.png)
+
+Release 1.2's five islands by the sequencer and the control registers were
+added and packed after revision C's first change runs, with the base rebuilt
+between them, so revision C was fitted to its base. Revision D is the first
+change made on a base that was not rebuilt for it. It shows that the spares as
+placed serve, at a cost: revision C had taken the AND2 and NAND2 gates of the
+packed islands, so revision D built its logic from AOI22 gates with paired
+inputs, OR2, NOR2 and inverters there, and took the gates that feed only spare
+flops from islands 55 to 60 um away. The slave, which had no island within 20
+um, took the island 30 um from the reset synchronizer. What bound was not the
+distance but the request decode, which reads aborted late in a long chain: the
+decode now reads aborted and the later reset stages from spare flops a cycle
+ahead (`runs/revision_d.rst`).
+
+![Spare cells used by revision D](doc/images/tile_d_1g_spares.png)
 
 ## Hand-off
 
 `make handoff` collects both revisions' views of both grades in
 `build/handoff/a`, `build/handoff/b` (900 MHz), `build/handoff/a_1g` and
-`build/handoff/b_1g` (1.0 GHz), and revision C's in `build/handoff/c_1g`
-(the changed tile with revision B's cluster views), each with a `SHA256SUMS`
-file: the cluster's
+`build/handoff/b_1g` (1.0 GHz), and revisions C's and D's in
+`build/handoff/c_1g` and `build/handoff/d_1g` (each changed tile with revision
+B's cluster views), each with a `SHA256SUMS` file: the cluster's
 and the tile's GDS, netlists, SPEF at SS, TT and FF (the kit has one set of
 extraction rules, so they hold the same values), LEF abstracts, Liberty at SS,
 TT and FF, the constraints of the functional and the scan shift mode, and the
@@ -240,9 +300,9 @@ and grades, and what the chip must provide.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: sign-off function checks with coverage and mutants, the cluster through placement with equivalence and floorplan checks, the early constraint runs of both levels of both grades on their placed layouts, the reset and scan checks |
-| `make signoff` | Both grades of both revisions and revision C from RTL to GDS, the changes' proofs, the sign-off command on all nine configurations, the own checks and the hand-off; `RECORD_CONFIGS="NAME ..."` renews those configurations' recorded figures |
-| `make release` | The sign-off command's release bars on all nine configurations, after `make signoff` |
+| `make ci` | The test command: sign-off function checks with coverage and mutants, revision D's bench and revision C's listed misses under it, the cluster through placement with equivalence and floorplan checks, the early constraint runs of both levels of both grades on their placed layouts, the reset and scan checks |
+| `make signoff` | Both grades of both revisions and revisions C and D from RTL to GDS, the changes' proofs, the comparison with release 1.2's checksums, the sign-off command on all ten configurations, the own checks and the hand-off; `RECORD_CONFIGS="NAME ..."` renews those configurations' recorded figures |
+| `make release` | The sign-off command's release bars on all ten configurations, after `make signoff` |
 | `make handoff` | Both revisions' hand-off views of both grades |
 | `make cluster-routed cluster-views` | The cluster to GDS and its views |
 | `make tile-routed tile-views` | The tile to GDS and its views |
@@ -252,6 +312,10 @@ and grades, and what the chip must provide.
 | `make b-own-checks` | The own checks on revision B |
 | `make rev-c-sources`, `make GRADE=1g tile-c` | Revision C's sources in `build/rev_c`, and its tile from revision B's routed grade tile |
 | `make GRADE=1g c-own-checks` | The own checks on revision C, with the change's paths before and after (`change-paths`) |
+| `make rev-d-sources`, `make GRADE=1g tile-d` | Revision D's sources in `build/rev_d`, and its tile from revision C's routed grade tile |
+| `make GRADE=1g d-own-checks` | The own checks on revision D, with the change's paths before and after (`d-change-paths`) |
+| `make c-reset-misses c-reset-misses-bad` | Revision C under revision D's reset sweep: its misses against the list in `runs/`, `advance_short_reset` failing on it, and the check failing on a shortened list |
+| `make release-checksums release-checksums-bad` | The grade's released layouts (netlist, DEF, SPEF) against release 1.2's checksums, and the comparison failing on one changed byte |
 | `make GRADE=1g spare-inventory spare-inventory-bad` | The spare inventory of the grade's layouts (`CHECK_B=1`, `CHECK_C=1` add revisions B and C), and its failure on damaged inputs |
 | `make GRADE=1g frozen-except` | Revision B's frozen exceptions renewed from its change report (`frozen-except-check` compares) |
 | `make loop-paths` | The cluster's forwarding loop and the cancel's paths in both revisions |
@@ -267,19 +331,21 @@ link. The tools the flow needs, their versions and the step each runs are
 listed in `tools/README.rst`. Sign-off is the installed `signoff` command
 (version 1.6d), configured in `signoff/` (`cluster`, `tile`, `cluster_b`,
 `tile_b` and the grade's `cluster_1g`, `tile_1g`, `cluster_b_1g`,
-`tile_b_1g`, `tile_c_1g`); only its SIGNOFF PASS counts as signed off.
+`tile_b_1g`, `tile_c_1g`, `tile_d_1g`); only its SIGNOFF PASS counts as signed
+off.
 
 ## Documents
 
 * `doc/specification.rst`: the implementation plan, with sizing, floorplan,
-  clocking, budgets and the three revisions' implementation.
-* `doc/interface.rst`: ports, registers, address map and timing of the three
-  revisions, written to verify from.
+  clocking, budgets and the four revisions' implementation.
+* `doc/interface.rst`: ports, registers, address map and timing of the four
+  revisions, written to verify from, with the erratum of revisions A, B and C.
 * `doc/integration.rst`: the hand-off views and what the chip provides.
 * `doc/design_review.rst`: the faults found in the plan, in the revision's
-  plan, in the speed grade's plan and in the plan of the spare cells and
-  revision C, and the test or run that covers each.
+  plan, in the speed grade's plan, in the plan of the spare cells and
+  revision C and in revision D's, and the test or run that covers each.
 * `runs/`: the table of runs (`runs.csv`), the recorded sign-off figures
   (`signoff.csv`) and a record of each run that decided something; the
   grade's closure is in `runs/grade_1g.rst`, the spare cells and revision C
-  in `runs/spares.rst`.
+  in `runs/spares.rst`, revision D in `runs/revision_d.rst`, and release
+  1.2's checksums in `runs/release_1_2.sha256`.
