@@ -836,16 +836,17 @@ release-checksums``). Its RTL, model and bench changes are a fourth patch in
      - Module
      - Flops
      - Purpose
-   * - ``reset_late``
+   * - ``reset_late_n``
      - ``core_access``
      - 1
-     - The cluster or core stage of the reset, one edge ahead
-       (``synchronized_reset | cluster_reset``).
-   * - ``blocked_late``
+     - Low while the cluster or core stage of the reset is high, loaded one
+       edge ahead from ``synchronized_reset | cluster_reset``.
+   * - ``blocked_late_n``
      - ``core_access``
      - 1
-     - Aborted or the cluster or core stage, one edge ahead, so that the
-       request decode reads them straight from a register.
+     - Low while aborted or the cluster or core stage is high, loaded one
+       edge ahead, so that the request decode reads them straight from a
+       register.
    * - ``answer_void``
      - ``core_access``
      - 1
@@ -853,14 +854,14 @@ release-checksums``). Its RTL, model and bench changes are a fourth patch in
 
 The gates that change are these:
 
-* A reset is on its way while ``synchronized_reset | reset_late`` holds (the
-  edges from ``X + 1`` to ``R + 2``). Nothing reads the first synchronizer
+* A reset is on its way while ``synchronized_reset | ~reset_late_n`` holds
+  (after the edges from ``X + 1`` to ``R + 2``). Nothing reads the first synchronizer
   flop, which may go metastable.
 * The slave accepts no access while a reset is on its way, where it looked at
   ``core_reset`` alone before. Its ``complete`` term is unchanged, so an
   access in flight ends with SLVERR when the slave samples ``core_reset``.
 * An idle engine is held in reset while a reset is on its way, and its
-  request decode reads ``blocked_late | synchronized_reset`` in place of
+  request decode reads ``~blocked_late_n | synchronized_reset`` in place of
   ``aborted``: a request accepted at ``X + 1`` is neither served nor failed
   until the reset has passed. The engine's own reset no longer sets
   ``aborted`` while it holds such a request, so a request accepted at ``R``
@@ -871,6 +872,8 @@ The gates that change are these:
 * ``ID`` reads version 4: bits 16 and 17 return to the nets that revision B
   reads, and bit 18 is set on an ``ID`` read.
 
-The spare flops are clocked by the ungated core clock root and stay links of
-their scan chains, so scan shift is as before. The change, the spares that it
-uses and the paths it touches are recorded in ``runs/spares.rst``.
+The registers hold the values that their spare flops store, so that the
+equivalence checker pairs them by name in the proof's copy of the netlist. The
+spare flops are clocked by the ungated core clock root and stay links of their
+scan chains, so scan shift is as before. The change, the spares that it uses
+and the paths it touches are recorded in ``runs/revision_d.rst``.

@@ -489,3 +489,24 @@ The figures lines equal those of the sign-off run: setup at SS +43.3 / +172.3
 ``tile_1g``, ``cluster_b_1g``, ``tile_b_1g`` and ``tile_c_1g``. The record
 check, which the release bars run on each configuration against
 ``runs/signoff.csv``, passed on all nine.
+
+Revision D on the spares as placed
+----------------------------------
+
+The five islands packed by the sequencer and the control registers were added
+after revision C's first change runs (C1 above), and the base was rebuilt
+between those runs, so revision C was fitted to its base. Revision D is the
+first change made on a base that was not rebuilt for it: release 1.2's islands
+stay where they are, and revisions A, B and C rebuild identical by checksum.
+
+The spares as placed served revision D, at a cost. Revision C had taken every
+AND2 and NAND2 of the packed islands, so revision D built its gates there from
+AOI22 gates with paired inputs, OR2, NOR2 and inverters, and took the three
+gates that feed only spare flops' data inputs from islands 3 and 7, 55 to 60 um
+away. The AXI slave had no island within 20 um; the island 30 um from the
+reset synchronizer served it. The binding path was not a distance but the
+request decode, which reads aborted at the head of revision B's long write
+decode: with the pending reset formed by gates in that path the tile missed by
+320.9 ps, and with aborted and the later reset stages held a cycle ahead in
+spare flops it met with +39.1 ps at SS. ``runs/revision_d.rst`` has the runs;
+56 of the top's 266 spares are used by revisions C and D, and 210 are left.
