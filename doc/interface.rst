@@ -923,21 +923,21 @@ reset sets these edges:
        see the reset yet, since only the second flop reads the first.
    * - ``X + 1`` to ``R + 1``
      - The synchronized reset is high (it falls at ``R + 1``).
-   * - ``X + 4`` to ``R + 3``
-     - The core registers of the top and of all four clusters, and the
-       access engine, are reset.
    * - ``X + 2`` to ``R + 3``
      - A core reset is on its way: the slave accepts no access at these
        edges, and an idle access engine holds a request without acting on
        it.
+   * - ``X + 4`` to ``R + 3``
+     - The core registers of the top and of all four clusters, and the
+       access engine, are reset.
    * - ``R + 4``
      - The first edge at which the core works normally.
 
 ``axi_clk`` rises at every other core edge, so two phases meet a core reset:
 in phase 0, ``X`` is an ``axi_clk`` edge (the slave can accept at ``X - 2``,
 ``X``, ``X + 2`` and so on); in phase 1, ``X + 1`` is one (``X - 1``,
-``X + 1``, ``X + 3`` and so on). A ``rst_n`` pulse of either width can meet
-either phase.
+``X + 1``, ``X + 3`` and so on). A pulse of any width can meet either
+phase.
 
 Accesses by acceptance edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -980,10 +980,10 @@ the table allows.
 
 An access answered by ``X + 1`` counts as answered before the reset, so the
 general rule's SLVERR applies from ``X + 2``. An access accepted after ``X``
-and before ``R`` therefore completes with SLVERR and changes nothing, and one accepted at or after ``R`` is performed
-after the reset, as the general rule of `AXI4-Lite access while a reset is
-active`_ requires: a ``CONTROL`` write that sets ``run`` cannot be carried
-across a core reset of any length. A pulse of ``rst_axi_n`` at the same time
+and before ``R`` therefore completes with SLVERR and changes nothing, and one
+accepted at or after ``R`` is performed after the reset, as the general rule
+of `AXI4-Lite access while a reset is active`_ requires: a ``CONTROL`` write
+that sets ``run`` cannot be carried across a core reset of any length. A pulse of ``rst_axi_n`` at the same time
 adds the AXI reset's own rules: no access is accepted and no response is
 given while the slave is in reset.
 
@@ -999,12 +999,11 @@ reached the registers. So:
 * A register read accepted at ``R`` or later but before ``X + 3`` (a pulse of
   one or two core cycles) returns the state from before the reset with OKAY,
   and a write lands before the reset and is undone by it. An access accepted
-  at ``X + 3`` completes with SLVERR.
-  An access presented after the pin rises behaves as documented if ``rst_n``
-  is held low for at least 4 core cycles (``N`` of 4 or more, so that such an
-  access is accepted at ``R + 4`` or later), or if no access is presented
-  until edge ``R + 2`` has passed (its acceptance edge is then ``R + 4`` or
-  later).
+  at ``X + 3`` completes with SLVERR. An access presented after the pin rises
+  behaves as documented if ``rst_n`` is held low for at least 4 core cycles
+  (``N`` of 4 or more, so that such an access is accepted at ``R + 4`` or
+  later), or if no access is presented until edge ``R + 2`` has passed (its
+  acceptance edge is then ``R + 4`` or later).
 * An access accepted at or before ``X + 3`` whose response comes after ``X``
   can complete with OKAY and the state from before the reset (as the core
   stood when the engine served it, up to edge ``X + 3``), or with SLVERR,
