@@ -171,3 +171,45 @@ The equivalence checker proved D6's netlist equal to revision D's RTL in mode
 settled (as for revisions B and C), with the spare flops named after the RTL's
 registers in the proof's copy. The paired mode stays inconclusive on
 registers of the base that no name pairs.
+
+Clean sign-off
+--------------
+
+``make signoff PIN_CPUS=0-13`` on a clean checkout of ``2aa9e85``, with an
+empty build folder, ran 5 h 33 min (the 900 MHz grade's part first, then the
+grade's) and ended with exit 0. The rebuilt layouts of revisions A, B and C
+matched release 1.2's checksums (``release checksums: 12 passed, 0 failed`` at
+900 MHz and ``15 passed, 0 failed`` in the grade), and the comparison failed
+on one changed byte as it must (``11 passed, 1 failed`` and ``14 passed, 1
+failed``). The five change proofs (cluster B, tile B1, tile B, tile C, tile D)
+ended EQUIVALENT. Every own check passed, with each failure demonstration;
+revision D's::
+
+   flat timing func ss: PASS setup WNS 31.5 ps at u_control_registers.breakpoint[1]$_SDFFE_PP0P_/D
+   flat timing func ff: PASS hold WNS 5.7 ps at u_cluster_0/g_processor[15].u_processor.u_stack.g_row[12].entry$_DFFE_PP_/SI
+   flat clock ss: PASS clk insertion 507.1 ps at u_cluster_0/g_bank[0].u_bank.instruction[19]$_DFF_P_/CLK (limit 595), 14769 registers, 13620 inside clusters
+   scan check: 5 passed, 0 failed
+   reset check: 8 passed, 0 failed
+   spares tile_d_1g: 266 cells in 19 islands (1.40% of 19002), 38 flops at 436.2 to 464.4 ps, insertion 470.9 ps,
+     farthest cell 52.6 um (limit 55), islands near u_sequencer 4, u_control_registers 4, u_core_access 4, 56 used, 210 left PASS
+   revision C misses: 177 sweep cases, as listed in runs/revision_c_reset_misses.txt
+   revision C misses: advance_short_reset fails on revision C, as listed
+   revision C misses: failed on a list with a case taken out, as it must
+
+The sign-off command's lines::
+
+   SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS cluster_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_1g: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS cluster_b_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tile_b_1g: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS tile_c_1g: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS tile_d_1g: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each run's record check passed against ``runs/signoff.csv``, so every figure
+equals its recorded one; revision D's are setup +39.1 ps at SS, hold +11.7 ps
+at FF and power 280.9 mW at TT, as on D6. ``make release`` has not run on
+this build.

@@ -46,3 +46,4 @@ clean_signoff_5,2026-12-21,both grades,signoff,48.8,0.0,4.3,0,0,18762,,make GRAD
 release_1_2,2026-12-21,both grades,release,48.8,0.0,4.3,0,0,19002,,make release on the clean build of a7f2812 in 113 min: SIGNOFF PASS under the release bars for cluster tile cluster_b tile_b cluster_1g tile_1g cluster_b_1g tile_b_1g and tile_c_1g (tile_c_1g 31 checks); figures equal those of clean_signoff_5
 revision_d_2,2026-12-21,tile_d_1g,finish,-320.9,,11.7,0,,19002,,metal-only change on revision C: the request decode read aborted or a pending reset through two OR2 and a weak NOR2 across 70 um; proof inconclusive (a shared term kept on aborted)
 revision_d_6,2026-12-21,tile_d_1g,finish,39.1,0.0,11.7,0,0,19002,,metal-only change on revision C with 19 spares (3 flops): later reset stages and aborted from spare flops a cycle ahead; 0 cells added removed resized or moved; 58 nets rerouted; proof EQUIVALENT; sign-off on the working build 29 of 30 checks (levels needs the cluster's own run on the same build)
+clean_signoff_6,2026-12-21,both grades,signoff,39.1,0.0,4.3,0,0,19002,,make signoff from a clean checkout of 2aa9e85 in 333 min on 14 cores: SIGNOFF PASS for cluster (29 checks) tile (30) cluster_b (30) tile_b (31) cluster_1g (29) tile_1g (30) cluster_b_1g (30) tile_b_1g (31) tile_c_1g (31) and tile_d_1g (31) against their records; release 1.2 checksums 27 of 27 equal and the comparison failing on one changed byte; five change proofs EQUIVALENT; every own check and the spare inventory pass; revision C misses as listed; hand-off a b a_1g b_1g c_1g d_1g; make release not run

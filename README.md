@@ -37,13 +37,21 @@ the AXI slave define every access that meets a core reset, however short the
 metal alone from 19 of release 1.2's spare cells, with no cell added, removed,
 moved or resized. Release 1.2's base is unchanged: revisions A, B and C of
 both grades rebuild with netlists, DEF and SPEF equal by checksum to release
-1.2's (`runs/release_1_2.sha256`, compared in `make signoff`). Release 1.3 is
-not made yet: its candidate is the commit on which a clean `make signoff` of
-all ten configurations and then `make release` pass, and this README names it
-when they have. On the working build, revision D's sign-off run passed 29 of
-its 30 checks; the one that failed, `levels`, asks for a whole run of its
-cluster on the same build, which that build lacked and a clean `make signoff`
-makes first (`runs/revision_d.rst`).
+1.2's (`runs/release_1_2.sha256`, compared in `make signoff`). Its candidate
+is commit `2aa9e85`. A clean `make signoff` of that commit (one checkout, the
+sign-off command on 14 cores, 5 h 33 min on this build machine) built both
+grades of revisions A and B and the grade's revisions C and D from RTL to GDS,
+proved each change equal to its patched RTL, compared the rebuilt layouts with
+release 1.2's checksums (27 of 27 files equal, and the comparison failing on
+one changed byte), ran every own check with the spare inventory, and ended
+SIGNOFF PASS on all ten configurations against their recorded figures
+(`cluster` 29 checks, `tile` 30, `cluster_b` 30, `tile_b` 31, `cluster_1g` 29,
+`tile_1g` 30, `cluster_b_1g` 30, `tile_b_1g` 31, `tile_c_1g` 31, `tile_d_1g`
+31); the hand-off of `a`, `b`, `a_1g`, `b_1g`, `c_1g` and `d_1g` was written
+(`runs/runs.csv`, row `clean_signoff_6`). `make release` has not run on that
+build yet: release 1.3 is made when it passes on all ten, and this README
+then names `2aa9e85` as release 1.3. The commits after it add records and
+documents only.
 
 **Release 1.2** is commit `a7f2812`: spare cells at both levels of the
 1.0 GHz grade, the grade's revisions A and B closed again on that base, and
@@ -119,20 +127,26 @@ release 1.1's (`clean_signoff_4`); both still hold, since those layouts
 rebuild identical. The 1.0 GHz grade's come from the clean run of `a7f2812`
 (`runs/runs.csv`, row `clean_signoff_5`), and the spare cells' runs, revision
 C's change and the grade's figures before and after the spares are in
-`runs/spares.rst`. Revision D's column comes from its change runs on the
-working build of this commit's parent layouts (`runs/revision_d.rst`,
-`runs/runs.csv` row `revision_d_6`), not yet from a clean run.
+`runs/spares.rst`. Revision D's column comes from the clean run of `2aa9e85`
+(`runs/runs.csv`, row `clean_signoff_6`), whose figures equal those of its
+last change run on the working build (`runs/revision_d.rst`, row
+`revision_d_6`); the clean run of `2aa9e85` rebuilt revisions A, B and C of
+both grades identical by checksum, so their columns stand.
 
-Closed: all nine configurations at SIGNOFF PASS in one clean `make signoff`
-of `a7f2812`, the grade's five with their records renewed, and under the
-release bars of `make release` on the same build; every own check of the grade passing (drop-in,
-scan shift through every chain, flat timing and clocks, SLVT share,
-utilization, the cluster's clock tree, reset, the spare inventory on all
-five layouts) with each check's failure demonstration; the four changes of
-the grade (cluster B, tile B1, tile B, tile C) proved equal to their patched
-RTL by the equivalence checker; revision C made with no cell added, removed,
-moved or resized (sign-off's frozen check with base layers); the hand-off of
-`a`, `b`, `a_1g`, `b_1g` and `c_1g`. `signoff/pending` is empty.
+Closed: all ten configurations at SIGNOFF PASS in one clean `make signoff`
+of `2aa9e85`, with the release checksum comparison passing; all nine of
+release 1.2 at SIGNOFF PASS in one clean `make signoff` of `a7f2812`, the
+grade's five with their records renewed, and under the release bars of
+`make release` on the same build; every own check of the grade passing
+(drop-in, scan shift through every chain, flat timing and clocks, SLVT share,
+utilization, the cluster's clock tree, reset, the spare inventory on all six
+layouts) with each check's failure demonstration; the five changes of the
+grade (cluster B, tile B1, tile B, tile C, tile D) proved equal to their
+patched RTL by the equivalence checker; revisions C and D made with no cell
+added, removed, moved or resized (sign-off's frozen check with base layers);
+revision D's own checks and its reset sweep, with revision C's listed misses
+under it; the hand-off of `a`, `b`, `a_1g`, `b_1g`, `c_1g` and `d_1g`.
+`signoff/pending` is empty.
 
 Open items:
 
@@ -155,8 +169,9 @@ Open items:
   through the register decode into `breakpoint`; revision D's +39.1 ps, its
   worst path from the spare flop that holds aborted and the later reset
   stages through the slave's copy of the decode term into the same decode.
-* A clean `make signoff` of all ten configurations and `make release` on
-  revision D's commit have not run; release 1.3 waits for them.
+* `make release` on the clean build of `2aa9e85` has not run (the clean
+  `make signoff` took 5 h 33 min, and the release bars take some hours
+  more); release 1.3 waits for it.
 * Revisions A, B and C keep their fault around a short `rst_n` pulse, now an
   erratum (below). On revision C the bench's test `advance_short_reset` fails
   and stays out of its sign-off list as a listed miss, and revision C misses
