@@ -132,8 +132,8 @@ Resets
    When software sets ``run`` in several linked tiles, withhold ``step_sync``
    until every tile's write has landed, or one tile starts an emulated cycle
    before the others. For back-to-back emulated cycles, raise it on the edge
-   on which the last step is issued (``LAST_STEP`` edges after the previous
-   one).
+   on which the last step is issued (``LAST_STEP`` + 1 edges after the
+   previous one).
 
    In revision B, linked tiles stop on one common breakpoint. Withhold
    ``step_sync`` while software writes ``BREAKPOINT`` in linked tiles, which it

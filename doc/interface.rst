@@ -191,6 +191,9 @@ have no asynchronous reset.
      - The AXI4-Lite slave's handshake and response state.
      - Everything in the core domain. A running program is not disturbed.
 
+A step that executes at the first edge of the core reset still writes its
+stack entry; its step-path registers take their reset values.
+
 The core logic of the top and of all four clusters leaves reset on the same
 edge. If ``rst_n`` rises so that it is sampled high at edge ``R``, the first
 edge at which the core works normally is ``R + 4``. A ``step_sync`` sampled at
@@ -594,8 +597,8 @@ Revision D gives the exact edges, in its section.
 After ``rst_axi_n`` alone, the access that was in progress, if any, may or may
 not have taken effect, and its response is never given; the master is
 expected to be reset with the slave. The slave accepts a new access once the
-previous one has finished in the core, at most 16 core cycles after the AXI
-reset ends. ``rst_axi_n`` must be held low for at least three ``axi_clk``
+previous one has finished in the core, at most 16 core cycles after
+``rst_axi_n`` rises. ``rst_axi_n`` must be held low for at least three ``axi_clk``
 cycles.
 
 An access presented in the first AXI cycle after a reset ends is accepted as
@@ -643,7 +646,8 @@ because the windows are closed.
 A step is marked only while no other stop is in flight, that is while none of
 the steps issued in the four edges before it is marked. The compare uses
 ``BREAKPOINT`` as it is at the step's issue, so a write takes effect from the
-next issued step. A ``STEP`` above ``LAST_STEP`` never matches.
+next issued step. The compare does not read ``LAST_STEP``, so a ``STEP``
+above ``LAST_STEP`` never matches only because no such step is issued.
 
 Stopping by clearing run
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -958,8 +962,8 @@ the table allows.
      - OKAY, and the state from before the reset: a read returns it, a write
        lands before the reset and is then undone by it (where the reset
        resets that register). Every register access accepted at or before
-       ``X`` is answered by ``X + 1``, since the engine answers it at the edge
-       after acceptance.
+       ``X``, other than one held from an earlier pulse, is answered by
+       ``X + 1``, since the engine answers it at the edge after acceptance.
    * - At or before ``X``, answered later (a window access)
      - SLVERR; a read returns 0. A window write may or may not have landed,
        as for any access that meets a core reset.
@@ -968,15 +972,23 @@ the table allows.
        resets. A register read returns the reset state with OKAY, and a
        register write loads its register at edge ``R + 4``; the response is
        valid from the ``axi_clk`` edge ``R + 6``, four core cycles later than
-       without the reset. A window access starts at ``R + 4`` and answers as
-       long after that as it would without the reset.
+       without the reset. A window access starts at ``R + 4``, three core
+       cycles later than without the reset, and is answered at the first
+       ``axi_clk`` edge after it finishes: at ``R + 8`` for a schedule SRAM
+       and at ``R + 10`` for an instruction SRAM.
    * - ``X + 1`` (phase 1 only), with ``N`` of 2 or more
-     - SLVERR at the ``axi_clk`` edge ``X + 5``; a read returns 0. The access
-       changes nothing: the engine never acts on it.
+     - SLVERR, whatever the address, at the ``axi_clk`` edge ``X + 5``; a
+       read returns 0. The access changes nothing: the engine never acts on
+       it.
    * - ``X + 2`` to ``R + 3``
      - None: the slave accepts nothing at these edges.
    * - ``R + 4`` or later
      - Normal.
+
+With pulses in succession the table applies to each pulse in turn: an access
+held from ``X + 1`` = ``R`` of one pulse is served at ``R + 4`` if the next
+pulse's ``X`` is ``R + 3`` or later, and otherwise completes with SLVERR and
+changes nothing.
 
 An access answered by ``X + 1`` counts as answered before the reset, so the
 general rule's SLVERR applies from ``X + 2``. An access accepted after ``X``

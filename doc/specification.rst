@@ -196,7 +196,7 @@ tap. Nets of the north clusters reach the band on M7 over the south clusters.
      - Derivation
    * - Cluster width
      - 195.48 um
-     - 8 SRAMs of 16.72 um, 4 pin channels of 14.06 um, 3 gaps of 1.08 um
+     - 8 SRAMs of 16.72 um, 4 pin channels of 14.04 um, 3 gaps of 1.08 um
        between pairs, and the core margin
    * - Cluster height
      - 113.40 um
@@ -214,9 +214,9 @@ tap. Nets of the north clusters reach the band on M7 over the south clusters.
      - at most 12 um; the east column is moved by less than a track so that
        the mirrored cluster pins land on the tile's tracks
    * - Horizontal channel
-     - 7.29 um
+     - 7.56 um
      - the row pitch of 120.96 um is 14 strap pitches, so one M8 pattern lies
-       over both cluster rows; the next value on the pitch, 15.93 um, would
+       over both cluster rows; the next value on the pitch, 16.20 um, would
        break the 12 um limit
    * - South band
      - 168.48 um
