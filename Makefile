@@ -21,6 +21,7 @@ GRADE_TAG := $(if $(GRADE),_$(GRADE))
 GRADE_SPARES := $(if $(GRADE),flow/common/spares.tcl)
 
 include tools/tools.mk
+include flow/constraints.mk
 include flow/cluster.mk
 -include flow/tile.mk
 include flow/checks.mk
@@ -86,6 +87,7 @@ SIGNOFF_STEPS := \
   $(if $(GRADE),"$(MAKE) tile-c frozen-except-check") \
   "$(MAKE) release-checksums release-checksums-bad" \
   $(if $(GRADE),"$(MAKE) tile-d") \
+  "$(MAKE) sram-slack sram-slack-bad" \
   "$(MAKE) eco-equivalence loop-paths" \
   "$(MAKE) b-own-checks" \
   $(if $(GRADE),"$(MAKE) c-own-checks d-own-checks c-reset-misses c-reset-misses-bad spare-inventory spare-inventory-bad CHECK_B=1 CHECK_C=1 CHECK_D=1") \

@@ -14,9 +14,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it takes twice the cell derate.
+# The SRAM has a typical view only, so its delays take twice the cell derate and its setup
+# and hold checks 10% (55 ps of hold for the library's 50).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port environment, loads in fF
 set data_inputs [get_ports {rst fetch_valid fetch_step[*] lane_in[*] load_addr[*] load_wdata[*] load_strobe[*] load_write load_read scan_in[*] spare_in[*]}]

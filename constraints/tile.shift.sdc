@@ -20,9 +20,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM has a typical view only, so it carries twice the derate of the cells.
+# The SRAM has a typical view only, so its delays take twice the cell derate and its setup
+# and hold checks 10% (55 ps of hold for the library's 50).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

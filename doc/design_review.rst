@@ -103,7 +103,8 @@ revision B's bench list gives them.
      - Serious
      - SRAM clock pins take an early tap of the register tree; the cost in
        cells is counted.
-     - Cluster clock tree check and sign-off hold at FF (``runs/cluster_sram_clock.rst``)
+     - Cluster clock tree check and sign-off hold at FF (``runs/cluster_sram_clock.rst``);
+       the worst SRAM input slack with the 10% check derate (``make sram-slack``)
    * - 12
      - A partial row write corrupts the partner processor's instruction, and
        the kit's model ORs writes.

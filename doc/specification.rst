@@ -316,7 +316,14 @@ specification's: 445 ps on the links, 555 ps on ``step_sync`` and
 ``axi_phase``, and 1,000 ps of the 2,222 ps ``axi_clk`` period on AXI4-Lite.
 
 Each SRAM input needs 50 ps of hold (55 ps with the 10% derate on the SRAM's
-typical-only view) at every corner, on over 1,100 inputs per cluster.
+typical-only view) at every corner, on over 1,100 inputs per cluster. The
+constraints derate the SRAM's setup and hold checks (``-cell_check``) as well
+as its delays. The layouts of releases 1.0 to 1.2 were made before the check
+derate was set, so their synthesis, stages and views read the constraints
+without those two lines (``flow/constraints.mk``) and rebuild as released.
+Sign-off, the own timing checks, revision D's change and the hand-off read the
+constraints whole, and ``make sram-slack`` reports the worst slack into the
+SRAM inputs of every layout with the derate.
 
 ECO readiness
 -------------

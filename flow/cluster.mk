@@ -7,6 +7,7 @@ CLUSTER_RTL := rtl/tile_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
   rtl/instruction_bank.sv rtl/load_port.sv rtl/stack_port_address.sv \
   rtl/value_stack.sv rtl/operand_select.sv rtl/processor.sv rtl/cluster.sv
 CLUSTER_SDC := constraints/cluster$(GRADE_TAG).func.sdc
+CLUSTER_LAYOUT_SDC := $(call layout_sdc,$(CLUSTER_SDC))
 # A grade's layout settings, sourced over the base's
 CLUSTER_GRADE_SETTINGS := $(if $(GRADE),flow/cluster/settings$(GRADE_TAG).tcl)
 # The files that every stage before the tree sources, with its own script
@@ -16,7 +17,7 @@ CLUSTER_FLOW := flow/cluster/settings.tcl $(CLUSTER_GRADE_SETTINGS) $(GRADE_SPAR
 $(CLUSTER_DIR)/%: export LEVEL := cluster
 $(CLUSTER_DIR)/%: export TOP := cluster
 $(CLUSTER_DIR)/%: export OUT_DIR := $(CLUSTER_DIR)
-$(CLUSTER_DIR)/%: export SDC := $(CLUSTER_SDC)
+$(CLUSTER_DIR)/%: export SDC := $(CLUSTER_LAYOUT_SDC)
 $(CLUSTER_DIR)/%: export NETLIST := $(CLUSTER_DIR)/synth.v
 $(CLUSTER_DIR)/%: export RTL_FILES := $(CLUSTER_RTL)
 $(CLUSTER_DIR)/%: export RESET := rst
@@ -26,15 +27,15 @@ $(CLUSTER_DIR)/%: export GRADE_SETTINGS := $(CLUSTER_GRADE_SETTINGS)
 # Synthesis; a grade takes the base's netlist and the stages its proof reads, and is
 # closed by layout alone
 ifeq ($(GRADE),)
-$(CLUSTER_DIR)/synth.v: $(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTH_SCRIPT)
+$(CLUSTER_DIR)/synth.v: $(CLUSTER_RTL) $(CLUSTER_LAYOUT_SDC) $(SYNTH_SCRIPT)
 	$(call synth_run,$(CLUSTER_DIR))
 else
-$(CLUSTER_DIR)/synth.v: $(CLUSTER_BASE_DIR)/synth.v $(CLUSTER_SDC)
+$(CLUSTER_DIR)/synth.v: $(CLUSTER_BASE_DIR)/synth.v $(CLUSTER_LAYOUT_SDC)
 	@mkdir -p $(CLUSTER_DIR)
 	rm -rf $(CLUSTER_DIR)/stages && cp -r $(CLUSTER_BASE_DIR)/stages $(CLUSTER_DIR)/stages
 	cp $(CLUSTER_BASE_DIR)/synth.v $@
 
-$(CLUSTER_BASE_DIR)/synth.v: $(CLUSTER_RTL) constraints/cluster.func.sdc $(SYNTH_SCRIPT)
+$(CLUSTER_BASE_DIR)/synth.v: $(CLUSTER_RTL) $(call layout_sdc,constraints/cluster.func.sdc) $(SYNTH_SCRIPT)
 	$(MAKE) GRADE= cluster-synth
 endif
 
@@ -92,7 +93,7 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/final.def scripts/merge_gds.py
 	  --empty fakeram_256x128 --output $@
 
 # Abstract and timing views of the routed cluster, one corner a session
-$(CLUSTER_DIR)/views/cluster.views.sdc: $(CLUSTER_SDC)
+$(CLUSTER_DIR)/views/cluster.views.sdc: $(CLUSTER_LAYOUT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 

@@ -134,3 +134,48 @@ path-trace-cluster:
 	  REPORT=$(TRACE_CLUSTER)/reports/path_trace.txt $(PNR) scripts/path_trace.tcl \
 	  > $(TRACE_CLUSTER)/logs/path_trace.log 2>&1 || { tail -5 $(TRACE_CLUSTER)/logs/path_trace.log; exit 1; }
 	@grep "^path trace" $(TRACE_CLUSTER)/logs/path_trace.log
+
+# Worst slack into the SRAMs' data inputs of each routed layout of the grade, hold at FF and
+# setup at SS, with the SRAM's check derate of the constraints (scripts/sram_slack.tcl).
+# The check fails on constraints that leave the SRAM inputs untimed.
+SRAM_SLACK_DIR := build/checks_sram$(GRADE_TAG)
+SRAM_SLACK_CLUSTERS := $(CLUSTER_DIR) $(CLUSTER_B_DIR)
+SRAM_SLACK_TILES := $(TILE_DIR):$(CLUSTER_DIR) $(TILE_B_DIR):$(CLUSTER_B_DIR) \
+  $(if $(GRADE),$(TILE_C_DIR):$(CLUSTER_B_DIR) $(TILE_D_DIR):$(CLUSTER_B_DIR))
+# $(1) layout folder, $(2) constraints, $(3) corner, $(4) its libraries, $(5) macro LEFs,
+# $(6) report name
+sram_slack = LEVEL=$(if $(findstring tile,$(notdir $(1))),tile,cluster) OUT_DIR=$(1) SDC=$(2) CORNER=$(3) \
+  CORNER_LIBS="$(4)" MACRO_LEFS="$(5)" ODB=$(1)/final.odb SPEF=$(1)/final.spef \
+  GRADE_SETTINGS=$(if $(findstring tile,$(notdir $(1))),$(TILE_GRADE_SETTINGS),$(CLUSTER_GRADE_SETTINGS)) \
+  REPORT=$(SRAM_SLACK_DIR)/$(6).txt $(PNR) scripts/sram_slack.tcl > $(SRAM_SLACK_DIR)/$(6).log 2>&1
+
+.PHONY: sram-slack sram-slack-bad
+sram-slack:
+	@mkdir -p $(SRAM_SLACK_DIR)
+	@for dir in $(SRAM_SLACK_CLUSTERS); do \
+	  for corner in SS FF; do \
+	    libs="$(SS_LIBS)"; [ $$corner = FF ] && libs="$(FF_LIBS)"; \
+	    $(call sram_slack,$$dir,$(CLUSTER_SDC),$$corner,$$libs,$(MACRO_LEFS),$$(basename $$dir)_$$corner) \
+	      || { tail -3 $(SRAM_SLACK_DIR)/$$(basename $$dir)_$$corner.log; exit 1; }; \
+	  done; \
+	done; \
+	for pair in $(SRAM_SLACK_TILES); do \
+	  dir=$${pair%%:*}; cluster=$${pair##*:}; \
+	  for corner in SS FF; do \
+	    libs="$(SS_LIBS) $$cluster/views/cluster_ss.lib"; \
+	    [ $$corner = FF ] && libs="$(FF_LIBS) $$cluster/views/cluster_ff.lib"; \
+	    $(call sram_slack,$$dir,$(TILE_SDC),$$corner,$$libs,$(MACRO_LEFS) $$cluster/views/cluster.lef,$$(basename $$dir)_$$corner) \
+	      || { tail -3 $(SRAM_SLACK_DIR)/$$(basename $$dir)_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@cat $(SRAM_SLACK_DIR)/*_SS.txt $(SRAM_SLACK_DIR)/*_FF.txt | grep -E " SS setup | FF hold "
+
+sram-slack-bad: $(CLUSTER_DIR)/final.odb
+	@mkdir -p $(SRAM_SLACK_DIR)/bad
+	{ cat $(CLUSTER_SDC); echo 'set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *]]'; } \
+	  > $(SRAM_SLACK_DIR)/bad/cluster.sdc
+	@if $(call sram_slack,$(CLUSTER_DIR),$(SRAM_SLACK_DIR)/bad/cluster.sdc,FF,$(FF_LIBS),$(MACRO_LEFS),bad/cluster_FF); then \
+	  echo "sram slack bad: passed with the SRAM inputs untimed"; exit 1; fi
+	@grep "sram slack: FAIL" $(SRAM_SLACK_DIR)/bad/cluster_FF.log || { tail -3 $(SRAM_SLACK_DIR)/bad/cluster_FF.log; \
+	  echo "sram slack bad: failed for another reason"; exit 1; }
+	@echo "sram slack bad: fails with the SRAM inputs untimed, as it must"

@@ -63,7 +63,7 @@ $(1)/final.gds: $(1)/final.def $(4) scripts/merge_gds.py scripts/fold_cell_copie
 	python3 scripts/fold_cell_copies.py $(1)/merged.gds --output $$@
 	rm $(1)/merged.gds
 
-$(1)/views/$(2).views.sdc: constraints/$(2)$(GRADE_TAG).func.sdc
+$(1)/views/$(2).views.sdc: $(call layout_sdc,constraints/$(2)$(GRADE_TAG).func.sdc)
 	@mkdir -p $$(dir $$@)
 	grep -v set_driving_cell $$< > $$@
 
@@ -82,7 +82,7 @@ CLUSTER_B_DIR := build/cluster_b$(GRADE_TAG)
 $(CLUSTER_B_DIR)/%: export LEVEL := cluster
 $(CLUSTER_B_DIR)/%: export TOP := cluster
 $(CLUSTER_B_DIR)/%: export OUT_DIR := $(CLUSTER_B_DIR)
-$(CLUSTER_B_DIR)/%: export SDC := $(CLUSTER_SDC)
+$(CLUSTER_B_DIR)/%: export SDC := $(CLUSTER_LAYOUT_SDC)
 $(CLUSTER_B_DIR)/%: export CORNER_LIBS := $(SS_LIBS)
 $(CLUSTER_B_DIR)/%: export ECO_START := $(CLUSTER_DIR)/final.odb
 $(CLUSTER_B_DIR)/%: export ECO_CELLS := $(ECO_CELLS_DIR)/cluster_eco1/cells.tcl
@@ -107,7 +107,7 @@ $(1)/%: PIN_CPUS = $(TILE_CPUS)
 $(1)/%: export LEVEL := tile
 $(1)/%: export TOP := tile
 $(1)/%: export OUT_DIR := $(1)
-$(1)/%: export SDC := $(TILE_SDC)
+$(1)/%: export SDC := $(TILE_LAYOUT_SDC)
 $(1)/%: export MACRO_LEFS := $(MACRO_LEFS) $(CLUSTER_B_DIR)/views/cluster.lef
 $(1)/%: export CORNER_LIBS := $(SS_LIBS) $(CLUSTER_B_DIR)/views/cluster_ss.lib
 $(1)/%: export LIBS_SS := $(SS_LIBS) $(CLUSTER_B_DIR)/views/cluster_ss.lib
@@ -140,15 +140,15 @@ tile-b: tile-b-cluster-views $(TILE_B_DIR)/final.gds $(foreach corner,ss tt ff,$
 # each change's own proof
 $(CLUSTER_B_DIR)/synth.v: export RTL_FILES := $(addprefix $(REV_B1_DIR)/,$(CLUSTER_RTL))
 $(CLUSTER_B_DIR)/synth.v: export RESET := rst
-$(CLUSTER_B_DIR)/synth.v: $(REV_B1_DIR)/sources.ok $(CLUSTER_SDC) $(SYNTH_SCRIPT)
+$(CLUSTER_B_DIR)/synth.v: $(REV_B1_DIR)/sources.ok $(CLUSTER_LAYOUT_SDC) $(SYNTH_SCRIPT)
 	$(call synth_run,$(CLUSTER_B_DIR))
 
 $(TILE_B1_DIR)/synth.v: export RTL_FILES := $(addprefix $(REV_B1_DIR)/,$(TILE_RTL))
 $(TILE_B_DIR)/synth.v: export RTL_FILES := $(addprefix $(REV_B_DIR)/,$(TILE_RTL))
 $(TILE_B1_DIR)/synth.v $(TILE_B_DIR)/synth.v: export RESET := rst_n rst_axi_n
-$(TILE_B1_DIR)/synth.v: $(REV_B1_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
+$(TILE_B1_DIR)/synth.v: $(REV_B1_DIR)/sources.ok $(TILE_LAYOUT_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
 	$(call synth_run,$(TILE_B1_DIR))
-$(TILE_B_DIR)/synth.v: $(REV_B_DIR)/sources.ok $(TILE_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
+$(TILE_B_DIR)/synth.v: $(REV_B_DIR)/sources.ok $(TILE_LAYOUT_SDC) $(SYNTH_SCRIPT) $(CLUSTER_B_DIR)/views/cluster_ss.lib
 	$(call synth_run,$(TILE_B_DIR))
 
 # The tile's proof compares the designs after a few ticks (mode settled): in the default

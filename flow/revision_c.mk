@@ -11,9 +11,10 @@ rev-c-sources: $(REV_C_DIR)/sources.ok
 
 # A metal-only change on a routed grade tile, with revision B's cluster: $(1) folder, $(2)
 # folder of the routed start, $(3) change script, $(4) specification of the nets it reads,
-# $(5) folder of the revision's sources. The nets that carry what the change reads are found
-# by simulating the start's netlist (scripts/net_functions.py); the revision's RTL is
-# synthesized as the reference of sign-off's equivalence.
+# $(5) folder of the revision's sources, $(6) constraints of its stages. The nets that carry
+# what the change reads are found by simulating the start's netlist
+# (scripts/net_functions.py); the revision's RTL is synthesized as the reference of
+# sign-off's equivalence.
 define metal_change_rules
 $(1)/function_nets.tcl: $(2)/final.v $(4) scripts/net_functions.py
 	@mkdir -p $(1)
@@ -24,7 +25,7 @@ $(1)/%: PIN_CPUS = $$(TILE_CPUS)
 $(1)/%: export LEVEL := tile
 $(1)/%: export TOP := tile
 $(1)/%: export OUT_DIR := $(1)
-$(1)/%: export SDC := $$(TILE_SDC)
+$(1)/%: export SDC := $(6)
 $(1)/%: export MACRO_LEFS := $$(MACRO_LEFS) $$(CLUSTER_B_DIR)/views/cluster.lef
 $(1)/%: export CORNER_LIBS := $$(SS_LIBS) $$(CLUSTER_B_DIR)/views/cluster_ss.lib
 $(1)/%: export LIBS_SS := $$(SS_LIBS) $$(CLUSTER_B_DIR)/views/cluster_ss.lib
@@ -42,13 +43,13 @@ $$(eval $$(call eco_finish_rules,$(1),tile,$$(TILE_CORNER_FLOW),$$(TILE_GDS_CELL
 
 $(1)/synth.v: export RTL_FILES := $$(addprefix $(5)/,$$(TILE_RTL))
 $(1)/synth.v: export RESET := rst_n rst_axi_n
-$(1)/synth.v: $(5)/sources.ok $$(TILE_SDC) $$(SYNTH_SCRIPT) $$(CLUSTER_B_DIR)/views/cluster_ss.lib
+$(1)/synth.v: $(5)/sources.ok $(6) $$(SYNTH_SCRIPT) $$(CLUSTER_B_DIR)/views/cluster_ss.lib
 	$$(call synth_run,$(1))
 endef
 
 # The change on revision B's routed grade tile
 TILE_C_DIR := build/tile_c$(GRADE_TAG)
-$(eval $(call metal_change_rules,$(TILE_C_DIR),$(TILE_B_DIR),flow/tile/eco3.tcl,eco/eco3/nets.py,$(REV_C_DIR)))
+$(eval $(call metal_change_rules,$(TILE_C_DIR),$(TILE_B_DIR),flow/tile/eco3.tcl,eco/eco3/nets.py,$(REV_C_DIR),$(TILE_LAYOUT_SDC)))
 
 .PHONY: tile-c
 tile-c: tile-b-cluster-views $(TILE_C_DIR)/final.gds $(foreach corner,ss tt ff,$(TILE_C_DIR)/views/tile_$(corner).lib)

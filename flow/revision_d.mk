@@ -13,7 +13,7 @@ rev-d-sources: $(REV_D_DIR)/sources.ok
 
 # The change on revision C's routed grade tile
 TILE_D_DIR := build/tile_d$(GRADE_TAG)
-$(eval $(call metal_change_rules,$(TILE_D_DIR),$(TILE_C_DIR),flow/tile/eco4.tcl,eco/eco4/nets.py,$(REV_D_DIR)))
+$(eval $(call metal_change_rules,$(TILE_D_DIR),$(TILE_C_DIR),flow/tile/eco4.tcl,eco/eco4/nets.py,$(REV_D_DIR),$(TILE_SDC)))
 
 .PHONY: tile-d
 tile-d: tile-b-cluster-views $(TILE_D_DIR)/final.gds $(foreach corner,ss tt ff,$(TILE_D_DIR)/views/tile_$(corner).lib)

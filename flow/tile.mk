@@ -3,6 +3,7 @@
 TILE_DIR := build/tile$(GRADE_TAG)
 TILE_BASE_DIR := build/tile
 TILE_SDC := constraints/tile$(GRADE_TAG).func.sdc
+TILE_LAYOUT_SDC := $(call layout_sdc,$(TILE_SDC))
 TILE_GRADE_SETTINGS := $(if $(GRADE),flow/tile/settings$(GRADE_TAG).tcl)
 # The files that every stage before the tree sources, with its own script
 TILE_FLOW := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS) $(GRADE_SPARES) flow/tile/session.tcl flow/common/fill.tcl flow/common/open.tcl flow/common/checks.tcl
@@ -27,7 +28,7 @@ $(TILE_DIR)/%: PIN_CPUS = $(TILE_CPUS)
 $(TILE_DIR)/%: export LEVEL := tile
 $(TILE_DIR)/%: export TOP := tile
 $(TILE_DIR)/%: export OUT_DIR := $(TILE_DIR)
-$(TILE_DIR)/%: export SDC := $(TILE_SDC)
+$(TILE_DIR)/%: export SDC := $(TILE_LAYOUT_SDC)
 $(TILE_DIR)/%: export NETLIST := $(TILE_DIR)/synth.v
 $(TILE_DIR)/%: export RTL_FILES := $(TILE_RTL)
 $(TILE_DIR)/%: export RESET := rst_n rst_axi_n
@@ -47,15 +48,15 @@ $(TILE_CLUSTER_LEF): $(TILE_CLUSTER_LIB)
 
 # Synthesis; a grade takes the base's netlist, as the cluster does
 ifeq ($(GRADE),)
-$(TILE_DIR)/synth.v: $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) $(TILE_CLUSTER_LIB)
+$(TILE_DIR)/synth.v: $(TILE_RTL) $(TILE_LAYOUT_SDC) $(SYNTH_SCRIPT) $(TILE_CLUSTER_LIB)
 	$(call synth_run,$(TILE_DIR))
 else
-$(TILE_DIR)/synth.v: $(TILE_BASE_DIR)/synth.v $(TILE_SDC)
+$(TILE_DIR)/synth.v: $(TILE_BASE_DIR)/synth.v $(TILE_LAYOUT_SDC)
 	@mkdir -p $(TILE_DIR)
 	rm -rf $(TILE_DIR)/stages && cp -r $(TILE_BASE_DIR)/stages $(TILE_DIR)/stages
 	cp $(TILE_BASE_DIR)/synth.v $@
 
-$(TILE_BASE_DIR)/synth.v: $(TILE_RTL) constraints/tile.func.sdc $(SYNTH_SCRIPT)
+$(TILE_BASE_DIR)/synth.v: $(TILE_RTL) $(call layout_sdc,constraints/tile.func.sdc) $(SYNTH_SCRIPT)
 	$(MAKE) GRADE= tile-synth
 endif
 
@@ -119,7 +120,7 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/final.def $(TILE_CLUSTER_GDS) scripts/merge_g
 
 # Abstract and timing views of the routed tile for the chip, one corner a session, from
 # constraints without the ports' driving cell, as the cluster's views are made
-$(TILE_DIR)/views/tile.views.sdc: $(TILE_SDC)
+$(TILE_DIR)/views/tile.views.sdc: $(TILE_LAYOUT_SDC)
 	@mkdir -p $(dir $@)
 	grep -v set_driving_cell $< > $@
 
