@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=load+phase+advance_fields",
+      "+test=load+phase+advance_fields+reset_pulse_train",
       "+test=stop_review+wrap+advance_cycle",
       "+test=runstop+advance_last",
       "+test=axireset+random+advance_reset+reset_sweep_axi +seed=1",

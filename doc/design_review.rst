@@ -366,9 +366,14 @@ revision B's bench list gives them.
      - An access accepted after ``X`` and before ``R`` completes with SLVERR
        and changes nothing: the engine never acts on it, and the slave ends it
        when it samples ``core_reset``. Only an access accepted at ``R`` is
-       served after the reset.
+       served after the reset. With pulses in succession, a request present
+       when the synchronized reset rises is aborted, and a hold keeps the
+       abort, so an access held or served when a later pulse begins also
+       completes with SLVERR.
      - The sweep's writes at every edge from ``X - 1`` to ``R + 4`` under the
-       long pulse, with the model's write rule by acceptance edge
+       long pulse, with the model's write rule by acceptance edge; the bench
+       test ``reset_pulse_train`` (two and three one-cycle pulses one cycle
+       apart, window accesses in flight and register accesses held at ``R``)
    * - J3
      - A boundary at ``X`` is one edge earlier than any allowed logic can see:
        a read accepted at ``X`` is answered at ``X + 1`` with the old value.

@@ -858,6 +858,10 @@ release-checksums``). Its RTL, model and bench changes are a fourth patch in
      - ``core_access``
      - 1
      - Whether the engine's answer was formed while a reset was on its way.
+   * - ``request_seen``
+     - ``core_access``
+     - 1
+     - The request as it stood at the previous edge.
 
 The gates that change are these:
 
@@ -870,9 +874,15 @@ The gates that change are these:
 * An idle engine is held in reset while a reset is on its way, and its
   request decode reads ``~blocked_late_n | synchronized_reset`` in place of
   ``aborted``: a request accepted at ``X + 1`` is neither served nor failed
-  until the reset has passed. The engine's own reset no longer sets
+  until the reset has passed. The engine's own reset does not set
   ``aborted`` while it holds such a request, so a request accepted at ``R``
-  is served when the reset ends.
+  is served when the reset ends, and the hold keeps an ``aborted`` already
+  set while its request is present.
+* ``aborted`` is also set at the edge after ``synchronized_reset`` rises
+  (``synchronized_reset & ~cluster_reset``) where ``request_seen`` is high,
+  that is for every request present at ``X``. An access that is held or
+  served when a later pulse begins therefore completes with SLVERR and
+  changes nothing, however close the pulses are.
 * ``answer_void`` takes the reset-on-its-way state at every edge at which the
   engine is not answering, and holds it while it answers. The slave takes an
   answer formed with a reset on its way as SLVERR with read data 0.

@@ -19,11 +19,12 @@ $(eval $(call metal_change_rules,$(TILE_D_DIR),$(TILE_C_DIR),flow/tile/eco4.tcl,
 tile-d: tile-b-cluster-views $(TILE_D_DIR)/final.gds $(foreach corner,ss tt ff,$(TILE_D_DIR)/views/tile_$(corner).lib)
 
 # The changed netlist proved equal to revision D's RTL. The spare flops that hold ADVANCE
-# (revision C) and the void answer keep their spare names in the layout; the proof's copy
-# gives them the registers' names, so that the checker pairs them with the RTL's registers.
+# (revision C) and revision D's registers keep their spare names in the layout; the
+# proof's copy gives them the registers' names, so that the checker pairs them with the
+# RTL's registers.
 spare_flop = $$(awk '$$1 == "gate" && $$2 == "$(2)" { print $$4 }' $(1)/reports/eco.txt)
 
-D_SPARE_REGISTERS := answer_void reset_late_n blocked_late_n
+D_SPARE_REGISTERS := answer_void reset_late_n blocked_late_n request_seen
 
 $(TILE_D_DIR)/final.proof.v: $(TILE_D_DIR)/final.functional.v $(TILE_D_DIR)/reports/eco.txt $(TILE_C_DIR)/reports/eco.txt
 	@advance=$(call spare_flop,$(TILE_C_DIR),advance); \

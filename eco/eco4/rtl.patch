@@ -72,7 +72,7 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
    output logic [1:0]                   response,
    output logic [31:0]                  read_data,
    output logic                         register_access,
-@@ -47,6 +51,11 @@
+@@ -47,6 +51,13 @@
    state_t      state;
    state_t      next_state;
    logic        aborted;
@@ -81,10 +81,12 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
 +  logic        blocked_late_n;
 +  logic        hold;
 +  logic        blocked;
++  logic        request_seen;
++  logic        reset_begins;
    logic        register_hit;
    logic        schedule_hit;
    logic        instruction_hit;
-@@ -68,7 +77,18 @@
+@@ -68,7 +79,18 @@
  
    assign idle = state == IDLE;
    assign acknowledge = state == RESPOND;
@@ -104,7 +106,7 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
    assign window_read = state == SCHEDULE_READ;
    assign window_write = state == SCHEDULE_WRITE;
  
-@@ -81,7 +101,7 @@
+@@ -81,7 +103,7 @@
      finish_data = '0;
      case (state)
        IDLE: begin
@@ -113,7 +115,7 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
            finish = 1'b1;
            finish_response = SLVERR;
          end else if (request && register_hit) begin
-@@ -138,19 +158,38 @@
+@@ -138,19 +160,46 @@
  
    // Advance the engine
    always_ff @(posedge clk) begin
@@ -129,12 +131,19 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
 -  always_ff @(posedge clk) begin
 -    if (reset)
 -      aborted <= 1'b1;
-+  // Fail a request that the engine was serving when its reset came. The AXI
-+  // slave can miss a short core reset, so the engine answers it. A request
-+  // held while idle is not failed: the slave ends it on a longer reset.
++  // Fail a request that was present at the edge before the synchronized
++  // reset rose, so at the start of every rst_n pulse, however short, and one
++  // that the engine was serving when its reset came. The AXI slave can miss a
++  // short core reset, so the engine answers it. A request held while idle is
++  // not failed by the reset it is held for, and a hold keeps an abort already
++  // set while its request is present.
++  assign reset_begins = synchronized_reset & ~cluster_reset;
++
 +  always_comb begin
-+    if (hold)
-+      aborted_next = 1'b0;
++    if (request_seen && reset_begins)
++      aborted_next = 1'b1;
++    else if (hold)
++      aborted_next = aborted & request;
 +    else if (reset)
 +      aborted_next = 1'b1;
      else if (!request)
@@ -146,6 +155,7 @@ diff -ru a/rtl/core_access.sv b/rtl/core_access.sv
 +
 +  always_ff @(posedge clk) begin
 +    aborted <= aborted_next;
++    request_seen <= request;
 +    reset_late_n <= ~(synchronized_reset | cluster_reset);
 +    blocked_late_n <= ~(aborted_next | synchronized_reset | cluster_reset);
 +  end

@@ -70,7 +70,7 @@
      end
 --- a/tb/reset_tests.svh
 +++ b/tb/reset_tests.svh
-@@ -0,0 +1,385 @@
+@@ -0,0 +1,558 @@
 +// Accesses that meet a core reset
 +
 +  localparam int CASE_READ = 0;
@@ -89,6 +89,7 @@
 +  localparam int SPARE_ROW = 200;
 +  localparam bit [31:0] HELD_LAST_STEP = 32'h2A;
 +  localparam bit [31:0] HELD_BREAKPOINT = 32'h1C3;
++  localparam bit [19:0] TRAIN_WINDOW = 20'h65090;
 +
 +  // Sweep tallies
 +  int sweep_cases = 0;
@@ -456,6 +457,178 @@
 +  task automatic test_reset_sweep_advance();
 +    reset_sweep(SWEEP_ADVANCE);
 +  endtask
++
++  // Pulse rst_n low for one cycle at every other edge
++  task automatic drive_reset_train(longint low_edge, int pulses);
++    for (int p = 0; p < pulses; p++)
++      drive_reset_pulse(1'b0, low_edge + 2 * p, 1);
++  endtask
++
++  // Name an edge by X1 or by the last R
++  function automatic string train_edge_name(longint at_edge, longint low_edge, int pulses);
++    longint last_high = low_edge + 2 * pulses - 1;
++    if (at_edge < 0)
++      return "none";
++    if (at_edge < low_edge)
++      return $sformatf("X1-%0d", low_edge - at_edge);
++    if (at_edge == low_edge)
++      return "X1";
++    if (at_edge < last_high)
++      return $sformatf("X1+%0d", at_edge - low_edge);
++    return at_edge == last_high ? $sformatf("R%0d", pulses) : $sformatf("R%0d+%0d", pulses, at_edge - last_high);
++  endfunction
++
++  // Run one access against a train of one-cycle core resets
++  task automatic pulse_train_case(int pulses, int kind, int offset, inout int misses_seen);
++    bit read = kind == CASE_READ || kind == CASE_WINDOW_READ;
++    bit window = kind == CASE_WINDOW_READ || kind == CASE_WINDOW_WRITE;
++    bit [7:0] offset_used = kind == CASE_CONTROL ? CONTROL_OFFSET : LAST_STEP_OFFSET;
++    bit [19:0] address = window ? TRAIN_WINDOW : {12'd0, offset_used};
++    bit [31:0] stored = random32();
++    bit [31:0] data;
++    bit [7:0] changed [$];
++    axi_result_t outcome;
++    longint low_edge;
++    longint last_low;
++    longint last_high;
++    longint target;
++    longint presented;
++    longint acceptance;
++    longint valid_edge;
++    bit aborted;
++    tile_model reset_state;
++    string label;
++    string message;
++    string misses = "";
++
++    // Pick the data and fill the window word
++    case (kind)
++      CASE_CONTROL: data = 32'd1;
++      CASE_LAST_STEP: data = 32'd7;
++      CASE_WINDOW_WRITE: data = ~stored;
++      default: data = '0;
++    endcase
++    if (window)
++      write_expect(address, stored, 4'hF, OKAY);
++
++    // Place X1 so that X1 + 1 is an AXI edge
++    axi_cycle();
++    low_edge = edge_number + 5;
++    last_low = low_edge + 2 * (pulses - 1);
++    last_high = last_low + 1;
++    target = low_edge + offset;
++    label = $sformatf("%0d pulses, %s presented for %s", pulses, case_name(kind, offset_used),
++                      train_edge_name(target, low_edge, pulses));
++    fork
++      drive_reset_train(low_edge, pulses);
++      begin
++        wait_past_edge(target - 2, 0.25);
++        present_access(kind, address, data, outcome, presented, aborted);
++      end
++    join
++    wait_past_edge(last_high + 12, 0.25);
++    if (core_reset_low_edge != last_low || core_reset_high_edge != last_high) begin
++      fail($sformatf("%s: last core reset sampled from %0d to %0d, placed from %0d to %0d", label,
++                     core_reset_low_edge, core_reset_high_edge, last_low, last_high));
++      return;
++    end
++
++    // Report the edges the tile took
++    acceptance = acceptance_edge(outcome.accept_edge);
++    valid_edge = outcome.done_edge - 2;
++    $display("tile_tb: %s: accepted at %s, %s valid from %s, data %h", label,
++             train_edge_name(acceptance, low_edge, pulses), response_name(outcome.response),
++             train_edge_name(valid_edge, low_edge, pulses), outcome.data);
++    if (acceptance != target)
++      misses = {misses, $sformatf(", accepted at %s", train_edge_name(acceptance, low_edge, pulses))};
++
++    // Check the response
++    if (aborted)
++      misses = {misses, ", cut off"};
++    if (outcome.response != SLVERR)
++      misses = {misses, $sformatf(", %s, expected SLVERR", response_name(outcome.response))};
++    if (read && outcome.data != 0)
++      misses = {misses, $sformatf(", read data %h, expected 0", outcome.data)};
++    if (valid_edge < last_high + 4)
++      misses = {misses, $sformatf(", response valid from %s, expected R%0d+4 or later",
++                                  train_edge_name(valid_edge, low_edge, pulses), pulses)};
++
++    // Read back the registers
++    reset_state = new(bench.memory);
++    for (int r = 0; r < REGISTERS; r++) begin
++      axi_result_t readback;
++      bit [7:0] register_offset = 8'(4 * r);
++      bit [31:0] expected = reset_state.register_value(register_offset);
++      axi_read({12'd0, register_offset}, readback);
++      if (readback.response != OKAY || readback.data != expected) begin
++        misses = {misses, $sformatf(", register %h %s %h after the resets, expected %h", register_offset,
++                                    response_name(readback.response), readback.data, expected)};
++        changed.push_back(register_offset);
++      end
++      if (!bench.keep_register(register_offset, readback.data))
++        misses = {misses, $sformatf(", register %h read %h after the resets, which no model candidate holds",
++                                    register_offset, readback.data)};
++    end
++
++    // Read back the window word
++    if (kind == CASE_WINDOW_READ) begin
++      axi_result_t readback;
++      axi_read(address, readback);
++      message = bench.check_read(address, OKAY, readback);
++      if (message != "")
++        misses = {misses, ", ", message, " after the resets"};
++    end
++
++    // Accept the window write whole or not at all. It met the reset, so it
++    // may have landed before the cluster's reset even though it failed.
++    if (kind == CASE_WINDOW_WRITE) begin
++      axi_result_t readback;
++      axi_read(address, readback);
++      if (readback.response != OKAY || (readback.data != stored && readback.data != data))
++        misses = {misses, $sformatf(", window %h %s %h after the resets, expected %h or %h", address,
++                                    response_name(readback.response), readback.data, stored, data)};
++      else
++        $display("tile_tb: %s: window word %s", label, readback.data == data ? "written" : "kept");
++      if (readback.response == OKAY && readback.data == data)
++        bench.note_window_write(address, data, 4'hF);
++      else if (readback.data != stored)
++        bench.memory.forget_word(decode(address));
++    end
++
++    // Report a miss on one line
++    if (misses != "") begin
++      misses_seen++;
++      fail($sformatf("pulse train case miss: %s%s", label, misses));
++    end
++
++    // Write back the reset values that a miss left behind, so that the next case starts idle
++    foreach (changed[i])
++      if (changed[i] == CONTROL_OFFSET || changed[i] == LAST_STEP_OFFSET || changed[i] == BREAKPOINT_OFFSET)
++        write_control(changed[i], reset_state.register_value(changed[i]));
++  endtask
++
++  // Meet two and three one-cycle core resets, one cycle apart, with window
++  // accesses in flight and register accesses held at R1
++  task automatic test_reset_pulse_train();
++    int window_kinds [2] = '{CASE_WINDOW_READ, CASE_WINDOW_WRITE};
++    int register_kinds [3] = '{CASE_CONTROL, CASE_LAST_STEP, CASE_READ};
++    int cases = 0;
++    int misses = 0;
++    expect_register(ID_ADDRESS, id_value());
++    for (int pulses = 2; pulses <= 3; pulses++) begin
++      foreach (window_kinds[k])
++        for (int offset = -1; offset >= -3; offset -= 2) begin
++          pulse_train_case(pulses, window_kinds[k], offset, misses);
++          cases++;
++        end
++      foreach (register_kinds[k]) begin
++        pulse_train_case(pulses, register_kinds[k], 1, misses);
++        cases++;
++      end
++    end
++    check_all_registers();
++    $display("tile_tb: core reset pulse trains, %0d cases, %0d missed", cases, misses);
++  endtask
 --- a/tb/stop_tests.svh
 +++ b/tb/stop_tests.svh
 @@ -426,7 +426,7 @@
@@ -690,17 +863,18 @@
  
      power_on_reset();
      case (test_name)
-@@ -257,6 +260,9 @@
+@@ -257,6 +260,10 @@
        "advance_clear": test_advance_clear();
        "advance_reset": test_advance_reset();
        "advance_short_reset": test_advance_short_reset();
 +      "reset_sweep": test_reset_sweep();
 +      "reset_sweep_axi": test_reset_sweep_axi();
 +      "reset_sweep_advance": test_reset_sweep_advance();
++      "reset_pulse_train": test_reset_pulse_train();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -273,6 +279,14 @@
+@@ -273,6 +280,14 @@
      automatic int failures = 0;
      void'($value$plusargs("test=%s", test_list));
      void'($value$plusargs("seed=%d", seed));

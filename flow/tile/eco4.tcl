@@ -17,6 +17,7 @@ set signals [dict create \
   idle {function idle same} \
   acknowledge {function acknowledge same} \
   aborted_kept_n {function aborted_kept inverse} \
+  request {function request same} \
   request_n {function request inverse} \
   identity_read {function identity_read same} \
   identity_clear_16 {function identity_clear_16 same} \
@@ -49,16 +50,13 @@ lappend gates \
 # The decode's term of a request kept aborted reads blocked too
 lappend gates {blocked_kept_n or2 {A request_n B blocked_n} blocked_kept_n}
 
-# Aborted is cleared while an idle engine is held
-lappend gates \
-  {aborted_hold aoi22 {A1 pending A2 idle B1 core_reset_n B2 aborted_kept_n} aborted_hold}
 
 # The later stages and aborted, a cycle ahead
 lappend gates \
   {reset_early_n nor2 {A synchronized B cluster_reset} reset_early_n} \
   {reset_late_n flop {D reset_early_n} reset_late} \
   {reset_early inv {A reset_early_n} reset_early} \
-  {blocked_next_n nor2 {A aborted_hold B reset_early} blocked_next_n} \
+  {blocked_next_n nor2 {A kept_or_reset B reset_early} blocked_next_n} \
   [list blocked_late_n flop {D blocked_next_n} blocked_late $second]
 
 # A spare flop keeps whether the answer was formed with a reset on its way, and the slave
@@ -72,6 +70,25 @@ lappend gates \
 # ID version 4: bits 16 and 17 back on the nets that revision B reads, and bit 18 set. Bit
 # 18 is 0 in every register read but ID's, so an XOR2 serves as the OR.
 lappend gates {identity_18 xor2 {A read_18 B identity_read} read_next_18}
+
+# Aborted is set by a reset that begins with a request seen at the edge before, or by the
+# engine's reset on a busy engine, and a held engine keeps it while the request stays. A
+# spare flop keeps the request a cycle. The core reset reaches aborted through the last gate
+# alone, and the start of a reset is read as reset_early & ~cluster_reset, which equals
+# synchronized & ~cluster_reset, to keep the synchronized net's load. These gates come last, since the islands by the engine have no AND2, NAND2, NOR2
+# or AOI22 left, and their OAI22 serves the answer's void better.
+lappend gates \
+  {request_seen flop {D request} seen_n} \
+  {seen_begins nor2 {A seen_n B cluster_reset} seen_begins} \
+  {begin_n nand2 {A seen_begins B reset_early} begin_n} \
+  {keep_n and2 {A aborted_kept_n B begin_n} keep_n} \
+  {hold and2 {A pending B idle} hold} \
+  {aborted_hold oai22 {A1 core_reset_n A2 hold B1 keep_n B2 keep_n} aborted_hold}
+
+# The blocked stage needs no start-of-reset term, which reset_early covers, so it reads
+# aborted's next state without it, two gates shorter
+lappend gates \
+  {kept_or_reset oai22 {A1 core_reset_n A2 hold B1 aborted_kept_n B2 aborted_kept_n} kept_or_reset}
 
 # Input pins in the fan-in cone of a pin, through combinational cells, whose net is one of
 # the given nets
