@@ -102,6 +102,9 @@ only its own corner loaded, and from constraints without the ports' driving
 cell, because the slow corner's clock to output would otherwise hide hold
 misses at the next level, and the driving cell would be counted twice. The
 tile's views time the clusters through the cluster's own Liberty views.
+The constraints derate the SRAM's delays and its setup and hold checks by
+10%, since the SRAM has a typical view only; no arc of the views ends at an
+SRAM pin, so the views are the same with or without that derate.
 
 Chip obligations
 ----------------

@@ -321,7 +321,9 @@ constraints derate the SRAM's setup and hold checks (``-cell_check``) as well
 as its delays. The layouts of releases 1.0 to 1.2 were made before the check
 derate was set, so their synthesis, stages and views read the constraints
 without those two lines (``flow/constraints.mk``) and rebuild as released.
-Sign-off, the own timing checks, revision D's change and the hand-off read the
+Written from the constraints whole, the grade's cluster views at SS and FF
+and revision C's tile view at SS come out the same byte for byte, since no arc
+at either level's ports ends at an SRAM pin. Sign-off, the own timing checks, revision D's change and the hand-off read the
 constraints whole, and ``make sram-slack`` reports the worst slack into the
 SRAM inputs of every layout with the derate.
 

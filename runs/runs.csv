@@ -47,3 +47,7 @@ release_1_2,2026-12-21,both grades,release,48.8,0.0,4.3,0,0,19002,,make release 
 revision_d_2,2026-12-21,tile_d_1g,finish,-320.9,,11.7,0,,19002,,metal-only change on revision C: the request decode read aborted or a pending reset through two OR2 and a weak NOR2 across 70 um; proof inconclusive (a shared term kept on aborted)
 revision_d_6,2026-12-21,tile_d_1g,finish,39.1,0.0,11.7,0,0,19002,,metal-only change on revision C with 19 spares (3 flops): later reset stages and aborted from spare flops a cycle ahead; 0 cells added removed resized or moved; 58 nets rerouted; proof EQUIVALENT; sign-off on the working build 29 of 30 checks (levels needs the cluster's own run on the same build)
 clean_signoff_6,2026-12-21,both grades,signoff,39.1,0.0,4.3,0,0,19002,,make signoff from a clean checkout of 2aa9e85 in 333 min on 14 cores: SIGNOFF PASS for cluster (29 checks) tile (30) cluster_b (30) tile_b (31) cluster_1g (29) tile_1g (30) cluster_b_1g (30) tile_b_1g (31) tile_c_1g (31) and tile_d_1g (31) against their records; release 1.2 checksums 27 of 27 equal and the comparison failing on one changed byte; five change proofs EQUIVALENT; every own check and the spare inventory pass; revision C misses as listed; hand-off a b a_1g b_1g c_1g d_1g; make release not run
+revision_d_7,2026-12-22,tile_d_1g,finish,-22.5,,,0,,19002,,metal-only change with aborted set at the start of every rst_n pulse with the request seen: the core reset reached aborted through three gates from islands 58 to 81 um away and the answer's void lost the engine's OAI22 (response -1.7 ps); flow extraction
+revision_d_8,2026-12-22,tile_d_1g,finish,9.4,,,0,,19002,,core reset into aborted through its last gate alone and the new gates taken last; the start term's NAND2 loaded the synchronized net's BUFx2 to 29.6 fF (read data 9.4 ps); flow extraction
+revision_d_9,2026-12-22,tile_d_1g,finish,15.5,,,0,,19002,,start term read from reset_early; blocked_late_n's data through five gates across three islands (spare flops 15.5 ps); flow extraction
+revision_d_10,2026-12-22,tile_d_1g,finish,30.6,0.0,12.2,0,,19002,,blocked stage on an OAI22 of its own without the start term; 25 spares (4 flops) of 8 islands; 0 cells added removed resized or moved; 62 nets rerouted; proof EQUIVALENT; flow extraction

@@ -127,11 +127,11 @@ tile_d_1g,core_area_um2,116785
 tile_d_1g,die_area_um2,165999
 tile_d_1g,excepted_endpoints,8
 tile_d_1g,exceptions,12
-tile_d_1g,hold_slack_ns,0.011679
+tile_d_1g,hold_slack_ns,0.011698
 tile_d_1g,max_delays_ns,1
 tile_d_1g,period_ns,1
-tile_d_1g,power_mw,280.923
-tile_d_1g,setup_slack_ns,0.03906
-tile_d_1g,synth_cells,9883
-tile_d_1g,timed_endpoints,7098
-tile_d_1g,wire_length_um,377057
+tile_d_1g,power_mw,280.924
+tile_d_1g,setup_slack_ns,0.038463
+tile_d_1g,synth_cells,9839
+tile_d_1g,timed_endpoints,7100
+tile_d_1g,wire_length_um,377676

@@ -33,25 +33,22 @@ The routed tile of revision A, drawn by `make tile-picture-readme`
 
 **Release 1.3** adds revision D of the 1.0 GHz grade: the access engine and
 the AXI slave define every access that meets a core reset, however short the
-`rst_n` pulse (tile interface, Revision D), made on the grade's revision C in
-metal alone from 19 of release 1.2's spare cells, with no cell added, removed,
-moved or resized. Release 1.2's base is unchanged: revisions A, B and C of
-both grades rebuild with netlists, DEF and SPEF equal by checksum to release
-1.2's (`runs/release_1_2.sha256`, compared in `make signoff`). Its candidate
-is commit `2aa9e85`. A clean `make signoff` of that commit (one checkout, the
-sign-off command on 14 cores, 5 h 33 min on this build machine) built both
-grades of revisions A and B and the grade's revisions C and D from RTL to GDS,
-proved each change equal to its patched RTL, compared the rebuilt layouts with
-release 1.2's checksums (27 of 27 files equal, and the comparison failing on
-one changed byte), ran every own check with the spare inventory, and ended
-SIGNOFF PASS on all ten configurations against their recorded figures
-(`cluster` 29 checks, `tile` 30, `cluster_b` 30, `tile_b` 31, `cluster_1g` 29,
-`tile_1g` 30, `cluster_b_1g` 30, `tile_b_1g` 31, `tile_c_1g` 31, `tile_d_1g`
-31); the hand-off of `a`, `b`, `a_1g`, `b_1g`, `c_1g` and `d_1g` was written
-(`runs/runs.csv`, row `clean_signoff_6`). `make release` has not run on that
-build yet: release 1.3 is made when it passes on all ten, and this README
-then names `2aa9e85` as release 1.3. The commits after it add records and
-documents only.
+`rst_n` pulse and however close the pulses (tile interface, Revision D), made
+on the grade's revision C in metal alone from 25 of release 1.2's spare cells,
+with no cell added, removed, moved or resized. Every configuration's
+constraints derate the SRAM's setup and hold checks by 10% (55 ps of hold).
+Release 1.2's base is unchanged: revisions A, B and C of both grades rebuild
+with netlists, DEF and SPEF equal by checksum to release 1.2's
+(`runs/release_1_2.sha256`, compared in `make signoff`), and their layout
+stages read the constraints as release 1.2 made them (specification, Timing
+budgets). Release 1.3 is not made yet. Its candidate is commit `736edc7`,
+which sign-off passed on all ten configurations on a working build of that
+commit, started empty (`runs/runs.csv`, row `signoff_7`): the sign-off command
+on each configuration one at a time, every own check, the five change proofs
+and the checksum comparison (`runs/revision_d.rst`, Sign-off of D10). A clean
+`make signoff` of `736edc7` and then `make release` on its build have not run;
+release 1.3 is made when both pass on all ten, and this README then names it.
+The commits after `736edc7` add records and documents only.
 
 **Release 1.2** is commit `a7f2812`: spare cells at both levels of the
 1.0 GHz grade, the grade's revisions A and B closed again on that base, and
@@ -101,11 +98,12 @@ at commit `3e8c6f1`; revision B's and C's RTL, model and bench are patches in
 | Cluster clock insertion, SS / TT / FF | 250 ps inside (own) | 246.0 / 192.1 / 164.2 ps | the same | 241.3 / 189.5 / 163.4 ps | the same | B's cluster | B's cluster | own check |
 | Cluster clock skew, SS / TT / FF | 50 ps inside (own) | 27.0 / 25.2 / 24.6 ps | the same | 42.7 / 35.7 / 32.7 ps | the same | B's cluster | B's cluster | own check |
 | Cluster static drop | 1.0% / 0.6% | 0.39% at 54.3 mW | 0.39% | 0.43% at 60.6 mW | 0.43% | B's cluster | B's cluster | cluster sign-off |
+| SRAM input slack with the 10% check derate, hold FF / setup SS, cluster / top | 0 (55 ps of hold) | +11.7 / +223.7 ps, +72.0 / +209.8 ps | +11.7 / +223.7 ps, +75.2 / +209.2 ps | +10.8 / +223.3 ps, +80.1 / +126.3 ps | +10.8 / +223.0 ps, +88.0 / +109.5 ps | B's cluster, +88.1 / +107.9 ps | B's cluster, +88.0 / +105.7 ps | `make sram-slack` |
 | SRAM-input hold buffers in the cluster | A's 32 (review G4) | 32 | 32 | 60 | 60 | B's cluster | B's cluster | `make sram-launch` |
-| Tile setup slack, func, SS / TT / FF | 0 | +172.3 / +280.7 / +333.8 ps | +102.6 / +281.8 / +336.1 ps | +57.1 / +233.1 / +283.7 ps | +56.6 / +200.6 / +258.9 ps | +48.8 / +199.3 / +257.9 ps | +39.1 / +198.7 / +257.3 ps | tile sign-off |
+| Tile setup slack, func, SS / TT / FF | 0 | +172.3 / +280.7 / +333.8 ps | +102.6 / +281.8 / +336.1 ps | +57.1 / +233.1 / +283.7 ps | +56.6 / +200.6 / +258.9 ps | +48.8 / +199.3 / +257.9 ps | +38.5 / +199.0 / +257.7 ps | tile sign-off |
 | Tile hold slack, func, SS / TT / FF | 0 | +45.0 / +25.2 / +12.6 ps | +34.0 / +22.1 / +12.6 ps | +37.1 / +22.5 / +11.6 ps | +37.0 / +22.5 / +11.7 ps | +37.1 / +22.6 / +11.7 ps | +37.1 / +22.6 / +11.7 ps | tile sign-off |
 | Tile hold slack, shift, FF | 0 | +9.0 ps | +8.7 ps | +11.6 ps | +11.7 ps | +11.7 ps | +11.7 ps | tile sign-off |
-| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | +50.2 ps (SS) / +7.4 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +51.5 ps (SS) / +5.7 ps (FF) | +31.5 ps (SS) / +5.7 ps (FF) | own flat timing |
+| Flat setup / hold, func, worst corner | 0 | +50.2 ps (SS) / +7.4 ps (FF) | +50.2 ps (SS) / +7.4 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +56.1 ps (SS) / +5.7 ps (FF) | +51.5 ps (SS) / +5.7 ps (FF) | +30.6 ps (SS) / +5.7 ps (FF) | own flat timing |
 | Flat setup / hold, shift, worst corner | 0 | +564.4 ps (SS) / +7.4 ps (FF) | +567.7 ps (SS) / +7.4 ps (FF) | +455.4 ps (SS) / +5.7 ps (FF) | +457.3 ps (SS) / +5.7 ps (FF) | +456.5 ps (SS) / +5.7 ps (FF) | +457.2 ps (SS) / +5.7 ps (FF) | own flat timing |
 | `clk` insertion from the corner pin, SS / TT / FF | 595 ps | 506.0 / 403.5 / 351.9 ps | 506.1 / 403.5 / 352.0 ps | 507.0 / 404.8 / 354.1 ps | 507.1 / 404.9 / 354.2 ps | 507.1 / 404.9 / 354.2 ps | 507.1 / 404.9 / 354.2 ps | own flat clock check |
 | `axi_clk` insertion, SS | 714 ps | 470.0 ps | 470.5 ps | 451.4 ps | 451.7 ps | 451.8 ps | 451.8 ps | own flat clock check |
@@ -113,9 +111,9 @@ at commit `3e8c6f1`; revision B's and C's RTL, model and bench are patches in
 | Skew between cluster clock pins, SS | 30 ps | 17.6 ps | 17.6 ps | 17.8 ps | 17.8 ps | 17.8 ps | 17.8 ps | own flat clock check |
 | Tile static drop, VDD / VSS | 2.0% / 2.4% | 1.95% / 1.90% (clusters at 54.3 mW) | 1.95% / 1.90% | 2.17% / 2.12% (clusters at 60.6 mW) | 2.17% / 2.12% | 2.17% / 2.12% | 2.17% / 2.12% | tile sign-off |
 | SLVT share, cluster / tile top | 35% | 4.4% / 6.0% | 4.4% / 6.1% | 25.5% / 7.9% | 25.4% / 7.9% | 25.4% / 7.9% | 25.4% / 7.9% | own checks |
-| Spare cells, cluster / top | about 1% (own) | none | none | 264 / 266 | 264 / 266 | 264 / 266, 37 of the top's used | 264 / 266, 56 of the top's used (C 37, D 19) | spare inventory |
+| Spare cells, cluster / top | about 1% (own) | none | none | 264 / 266 | 264 / 266 | 264 / 266, 37 of the top's used | 264 / 266, 62 of the top's used (C 37, D 25) | spare inventory |
 | Farthest placed cell from an island, cluster / top | about 50 um (own) |  |  | 24.7 / 52.6 um | 24.7 / 52.6 um | 24.7 / 52.6 um | 24.7 / 52.6 um | spare inventory |
-| Cells added or moved by the changes | 2% of each level |  | tile 285 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) |  | tile 274 added, 34 removed, 0 moved (at most 356, 2% of release 1.1's grade base); cluster 9 added, 0 moved (at most 552) | tile 0 added, removed, resized or moved (goals 0), 88 nets rerouted | tile 0 added, removed, resized or moved (goals 0), 58 nets rerouted | sign-off frozen, goals |
+| Cells added or moved by the changes | 2% of each level |  | tile 285 added, 33 removed, 0 moved (2% is 372); cluster 9 added, 0 moved (518) |  | tile 274 added, 34 removed, 0 moved (at most 356, 2% of release 1.1's grade base); cluster 9 added, 0 moved (at most 552) | tile 0 added, removed, resized or moved (goals 0), 88 nets rerouted | tile 0 added, removed, resized or moved (goals 0), 62 nets rerouted | sign-off frozen, goals |
 | Power, cluster / tile (TT, workload) | none | 54.3 / 251.7 mW | 54.3 / 251.7 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | 60.6 / 280.9 mW | sign-off power |
 | DRC and LVS, both levels | clean | clean; DRC on the deck's windows (cluster 48 of 240, tile 337 of 1,681) | the same | the same | the same | the same | the same | sign-off |
 | Outline, pins, macros, chain order | A's |  | the same | equal to A's | the same | the same, base layers too | the same, base layers too | own drop-in check, sign-off frozen |
@@ -127,25 +125,30 @@ release 1.1's (`clean_signoff_4`); both still hold, since those layouts
 rebuild identical. The 1.0 GHz grade's come from the clean run of `a7f2812`
 (`runs/runs.csv`, row `clean_signoff_5`), and the spare cells' runs, revision
 C's change and the grade's figures before and after the spares are in
-`runs/spares.rst`. Revision D's column comes from the clean run of `2aa9e85`
-(`runs/runs.csv`, row `clean_signoff_6`), whose figures equal those of its
-last change run on the working build (`runs/revision_d.rst`, row
-`revision_d_6`); the clean run of `2aa9e85` rebuilt revisions A, B and C of
-both grades identical by checksum, so their columns stand.
+`runs/spares.rst`. Revision D's column comes from the sign-off of `736edc7` on the working build
+(`runs/runs.csv`, row `signoff_7`). That build rebuilt revisions A, B and C of
+both grades identical by checksum to release 1.2, and the sign-off command
+passed them again with the SRAM's check derate without moving any recorded
+figure, so their columns stand. The SRAM input slack row comes from `make
+sram-slack` on the same build, on the flow's own extraction; the derate takes
+5 ps from every one of those slacks.
 
-Closed: all ten configurations at SIGNOFF PASS in one clean `make signoff`
-of `2aa9e85`, with the release checksum comparison passing; all nine of
-release 1.2 at SIGNOFF PASS in one clean `make signoff` of `a7f2812`, the
-grade's five with their records renewed, and under the release bars of
-`make release` on the same build; every own check of the grade passing
-(drop-in, scan shift through every chain, flat timing and clocks, SLVT share,
-utilization, the cluster's clock tree, reset, the spare inventory on all six
-layouts) with each check's failure demonstration; the five changes of the
-grade (cluster B, tile B1, tile B, tile C, tile D) proved equal to their
-patched RTL by the equivalence checker; revisions C and D made with no cell
-added, removed, moved or resized (sign-off's frozen check with base layers);
-revision D's own checks and its reset sweep, with revision C's listed misses
-under it; the hand-off of `a`, `b`, `a_1g`, `b_1g`, `c_1g` and `d_1g`.
+Closed: all ten configurations at SIGNOFF PASS on the working build of
+`736edc7`, with the SRAM's setup and hold checks derated, each run on its own
+with its record renewed (only revision D's figures moved); all ten at SIGNOFF
+PASS in one clean `make signoff` of `2aa9e85`, before revision D's mend and
+the derate; all nine of release 1.2 at SIGNOFF PASS in one clean `make
+signoff` of `a7f2812` and under the release bars of `make release` on the
+same build; the release checksum comparison passing on both grades; every
+own check of both grades passing (drop-in, scan shift through every chain,
+flat timing and clocks, SLVT share, utilization, the cluster's clock tree,
+reset, the spare inventory on all six layouts, the SRAM input slack) with
+each check's failure demonstration; the five changes of the grade (cluster
+B, tile B1, tile B, tile C, tile D) proved equal to their patched RTL by the
+equivalence checker; revisions C and D made with no cell added, removed,
+moved or resized (sign-off's frozen check with base layers); revision D's own
+checks, its reset sweep and its pulse-train test, with revision C's listed
+misses under it; the hand-off of `a`, `b`, `a_1g`, `b_1g`, `c_1g` and `d_1g`.
 `signoff/pending` is empty.
 
 Open items:
@@ -166,12 +169,23 @@ Open items:
   the control registers, and 23 ps in the cluster's clock to output; no
   run without the packed islands was made, and nothing was changed.
   Revision C's tile reads +48.8 ps at SS, its worst path the AXI request
-  through the register decode into `breakpoint`; revision D's +39.1 ps, its
+  through the register decode into `breakpoint`; revision D's +38.5 ps, its
   worst path from the spare flop that holds aborted and the later reset
   stages through the slave's copy of the decode term into the same decode.
-* `make release` on the clean build of `2aa9e85` has not run (the clean
-  `make signoff` took 5 h 33 min, and the release bars take some hours
-  more); release 1.3 waits for it.
+* A clean `make signoff` of `736edc7` and `make release` on its build have
+  not run; release 1.3 waits for both. The sign-off of `736edc7` ran on the
+  working build, with the sign-off command on each configuration in turn and
+  the own checks, proofs and checksum comparison of `make signoff` run as
+  their make targets beside it (`runs/revision_d.rst`, Sign-off of D10).
+* The layouts of releases 1.0 to 1.2 were closed before the SRAM's setup and
+  hold checks took their 10% derate, and their stages still read the
+  constraints without it, so that they rebuild as released. They pass with
+  the derate by the margins in the table (worst SRAM input hold +10.8 ps at
+  FF, in the grade's cluster), and no layout was changed for it.
+* Revision D's test `reset_pulse_train` takes a window write that met the
+  first pulse as landed or not, as the interface allows, so the word read
+  back cannot tell a write repeated after the resets from one that landed
+  before them; only the SLVERR response tells them apart.
 * Revisions A, B and C keep their fault around a short `rst_n` pulse, now an
   erratum (below). On revision C the bench's test `advance_short_reset` fails
   and stays out of its sign-off list as a listed miss, and revision C misses
@@ -272,8 +286,8 @@ but the flops' open. The flops are scan chain links on the ungated core clock.
 | Top | 9 over the band, 5 around the sequencer and control registers, 2 in the column, 1 by the clock hub, 2 by the north clusters' ports | 266 (1.4%) | see the spare inventory |
 
 Revision C uses one spare flop and 36 spare gates of six top islands.
-Revision D uses three spare flops and 16 spare gates of seven top islands,
-leaving 210 of the top's 266. `make GRADE=1g spare-inventory CHECK_B=1
+Revision D uses four spare flops and 21 spare gates of eight top islands,
+leaving 204 of the top's 266. `make GRADE=1g spare-inventory CHECK_B=1
 CHECK_C=1 CHECK_D=1` reports every spare by kind and island, its ties, the
 spare flops' clocks and the distances, and on revisions C and D the spares
 used and left; `doc/images/tile_c_1g_spares.png` and
@@ -288,8 +302,9 @@ between them, so revision C was fitted to its base. Revision D is the first
 change made on a base that was not rebuilt for it. It shows that the spares as
 placed serve, at a cost: revision C had taken the AND2 and NAND2 gates of the
 packed islands, so revision D built its logic from AOI22 gates with paired
-inputs, OR2, NOR2 and inverters there, and took the gates that feed only spare
-flops from islands 55 to 60 um away. The slave, which had no island within 20
+inputs, OR2, NOR2 and inverters there, and took the gates of aborted's next
+state and those that feed only spare flops from islands 55 to 80 um away,
+where the core reset crosses one of them. The slave, which had no island within 20
 um, took the island 30 um from the reset synchronizer. What bound was not the
 distance but the request decode, which reads aborted late in a long chain: the
 decode now reads aborted and the later reset stages from spare flops a cycle
@@ -338,6 +353,7 @@ and grades, and what the chip must provide.
 | `make GRADE=1g ...` | Any of the above for the 1.0 GHz grade, in its own folders (`build/cluster_1g`, `build/tile_1g`, `build/cluster_b_1g`, `build/tile_b_1g`) |
 | `make GRADE=1g grade-checks` | The grade's drop-in check (LEF and pin order equal to A's, and its failure on a moved pin) and the scan shift through its cluster chains |
 | `make path-classes STAGE=6_place` (or `final`) | Worst setup slack at SS by class of path, on each level and flat |
+| `make sram-slack sram-slack-bad` | Worst slack into the SRAM inputs of every routed layout, hold at FF and setup at SS with the SRAM's 10% check derate, and the check failing with those inputs untimed |
 | `make sram-launch`, `make eco-paths`, `make cell-kinds` | The SRAM inputs' launch registers and hold buffers; revision B's lengthened paths on base and B; cells by kind |
 | `make path-trace-tile TO=pin THROUGH=pin` (and `path-trace-cluster`) | One setup path at SS with each cell's placement, on the level's layout or on another build's (`TRACE_TILE`, `TRACE_CLUSTER`) |
 
