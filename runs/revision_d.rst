@@ -233,9 +233,10 @@ case taken out. The gate netlist of D6 also passed revision C's 12 runs and
 ``advance_short_reset`` in the simulator (the ``ID`` check aside, which then
 still expected version 3).
 
-The equivalence checker proved D6's netlist, and D10's against the mended
-RTL, equal to revision D's RTL in mode settled (as for revisions B and C), with the spare flops named after the RTL's
-registers in the proof's copy. The paired mode stays inconclusive on
+The equivalence checker proved D6's netlist equal to revision D's RTL of the
+time, and D10's equal to the mended RTL, in mode settled (as for revisions B
+and C), with the spare flops named after the RTL's registers in the proof's
+copy. The paired mode stays inconclusive on
 registers of the base that no name pairs.
 
 Clean sign-off of D6
@@ -290,9 +291,9 @@ times on the same revision C (D7 to D10). The sign-off command then ran on
 every configuration of the working build of ``736edc7``, one at a time with
 ``--record``, and the steps of ``make signoff`` other than the sign-off
 command ran as their make targets beside it: the change proofs of both
-grades (three at 900 MHz and five in the grade, all EQUIVALENT), every own check with
-its failure demonstration, the SRAM input slack, the spare inventory on all
-six layouts, revision C's listed misses, and the hand-off. The release
+grades (three at 900 MHz and five in the grade, all EQUIVALENT), every own
+check with its failure demonstration, the SRAM input slack, the spare
+inventory on all six layouts, revision C's listed misses, and the hand-off. The release
 checksum comparison passed on both grades (``12 passed, 0 failed`` and ``15
 passed, 0 failed``) and failed on one changed byte as it must.
 
@@ -320,6 +321,8 @@ The sign-off command's lines, with the start of each run::
    02:26:21  SIGNOFF PASS cluster_1g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    02:39:04  SIGNOFF PASS tile_1g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    03:10:04  SIGNOFF PASS tile_b_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+   03:38:40  SIGNOFF PASS tile_c_1g: 30 passed; not applicable: antenna, rebuilt, faults, record
+   04:15:51  SIGNOFF PASS tile_b: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The first runs of ``cluster_b`` and ``tile_b`` failed: ``cluster_b``'s on
 files of revision B's sources that the build had not yet made (they come from

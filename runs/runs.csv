@@ -51,3 +51,4 @@ revision_d_7,2026-12-22,tile_d_1g,finish,-22.5,,,0,,19002,,metal-only change wit
 revision_d_8,2026-12-22,tile_d_1g,finish,9.4,,,0,,19002,,core reset into aborted through its last gate alone and the new gates taken last; the start term's NAND2 loaded the synchronized net's BUFx2 to 29.6 fF (read data 9.4 ps); flow extraction
 revision_d_9,2026-12-22,tile_d_1g,finish,15.5,,,0,,19002,,start term read from reset_early; blocked_late_n's data through five gates across three islands (spare flops 15.5 ps); flow extraction
 revision_d_10,2026-12-22,tile_d_1g,finish,30.6,0.0,12.2,0,,19002,,blocked stage on an OAI22 of its own without the start term; 25 spares (4 flops) of 8 islands; 0 cells added removed resized or moved; 62 nets rerouted; proof EQUIVALENT; flow extraction
+signoff_7,2026-12-22,both grades,signoff,38.5,0.0,4.3,0,0,19002,,sign-off of 736edc7 on the working build (empty at the start) with the SRAM's setup and hold checks derated: the sign-off command one configuration at a time with --record from 23:45 to 04:48 on 12 cores: SIGNOFF PASS cluster (28 checks and record) tile (29) cluster_b (29) tile_b (30) cluster_1g (28) tile_1g (29) cluster_b_1g (29) tile_b_1g (30) tile_c_1g (30) tile_d_1g (30); only tile_d_1g's figures moved; first runs of cluster_b and tile_b failed before revision B's sources were made; release 1.2 checksums 27 of 27; eight change proofs EQUIVALENT; every own check and the spare inventory pass; SRAM input slack worst +10.8 ps hold at FF; hand-off a b a_1g b_1g c_1g d_1g

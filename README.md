@@ -125,13 +125,13 @@ release 1.1's (`clean_signoff_4`); both still hold, since those layouts
 rebuild identical. The 1.0 GHz grade's come from the clean run of `a7f2812`
 (`runs/runs.csv`, row `clean_signoff_5`), and the spare cells' runs, revision
 C's change and the grade's figures before and after the spares are in
-`runs/spares.rst`. Revision D's column comes from the sign-off of `736edc7` on the working build
-(`runs/runs.csv`, row `signoff_7`). That build rebuilt revisions A, B and C of
-both grades identical by checksum to release 1.2, and the sign-off command
-passed them again with the SRAM's check derate without moving any recorded
-figure, so their columns stand. The SRAM input slack row comes from `make
-sram-slack` on the same build, on the flow's own extraction; the derate takes
-5 ps from every one of those slacks.
+`runs/spares.rst`. Revision D's column comes from the sign-off of `736edc7`
+on the working build (`runs/runs.csv`, row `signoff_7`). That build rebuilt
+revisions A, B and C of both grades identical by checksum to release 1.2, and
+the sign-off command passed them again with the SRAM's check derate without
+moving any recorded figure, so their columns stand. The SRAM input slack row
+comes from `make sram-slack` on the same build, on the flow's own extraction;
+the derate takes 5 ps from every one of those slacks.
 
 Closed: all ten configurations at SIGNOFF PASS on the working build of
 `736edc7`, with the SRAM's setup and hold checks derated, each run on its own
